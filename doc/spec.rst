@@ -1,0 +1,325 @@
+Seram-RFMT specification
+========================
+
+Seram-RFMT is the result formatter of the query-result offload chip. It turns
+column batches from the column fetch engine into CSV text for the host DMA,
+at 32 bytes per cycle on a 1.0 GHz core clock. The block is one flat level,
+``rfmt``, built on ASAP7 with seven metal layers. What is visible at its ports
+and registers is given in the interface document (Seram-RFMT interface). This
+document covers the structure, the unit contracts, the clocking and the
+floorplan.
+
+Data path
+---------
+
+A batch of up to 64 rows and 24 columns arrives column by column. The batch
+writer stores it in one of two staging sets. While the next batch fills the
+other set, the read dispatcher walks the full set row by row, sends each
+numeric value to a numeric lane and each string to the string lane, and
+records the order of the fields in the packer's sequence FIFO. The lanes turn
+values into text. The packer takes the fields back in column order, adds
+delimiters and row terminators, and packs the bytes into 32-byte words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Batch writer
+     - ``rfmt_writer``
+     - Captures the column stream, parses beats, checks the batch, writes
+       banks, null tiles and heap, hands full sets to the dispatcher.
+   * - Read dispatcher
+     - ``rfmt_dispatch``
+     - Reads three fields of a row a cycle, issues numeric fields against
+       lane credits and strings to the string queue, pushes the sequence.
+   * - Numeric lane
+     - ``rfmt_num_lane``
+     - One value a cycle to at most 16 characters, fixed latency, no stall.
+   * - String lane
+     - ``rfmt_str_lane``
+     - Reads the heap 16 bytes a cycle, quotes and doubles quotes, emits
+       pieces of up to 16 bytes against piece credits.
+   * - Field packer
+     - ``rfmt_packer``
+     - Lane FIFOs, sequence FIFO, running offset, byte crossbar, output
+       register and skid.
+   * - Register file
+     - ``rfmt_regs``
+     - AHB-Lite slave on ``hclk``, configuration and snapshot crossings.
+
+Wrappers keep cells and macros out of the units: ``rfmt_clock_gate`` (ICG),
+``rfmt_sync`` (two-flop synchronizer), ``rfmt_reset_sync``, ``rfmt_bank_ram``
+(``fakeram_256x64``), ``rfmt_null_ram`` (``fakeregfile_64x64``) and
+``rfmt_heap_ram`` (``fakeregfile_128x64``). Shared constants are in
+``rfmt_pkg``.
+
+Staging memory
+~~~~~~~~~~~~~~
+
+Each set holds 64 rows by 24 columns of 32 bits in three banks of 256 words
+of 64 bits. Set A is banks A0 to A2, set B is B0 to B2. Word
+``g = 32c + floor(r/2)`` of column ``c`` and row ``r`` is in bank ``g mod 3``
+at address ``floor(g/3)``, with even rows in bits ``[31:0]`` and odd rows in
+``[63:32]``. Since 32 is 2 modulo 3, three consecutive columns of one row lie
+in three different banks, as do three consecutive words of one column. A
+value beat is four consecutive words of one column.
+
+The null store holds 8-row by 8-column tiles, one 64-bit word each. Tile
+``(band, group)`` covers rows ``8 band`` to ``8 band + 7`` and columns
+``8 group`` to ``8 group + 7``, and lies at address ``{set, band[2:0],
+group[1:0]}``. Bit ``8i + j`` of a tile is row ``8 band + i``, column
+``8 group + j``. A null beat is written with one masked write for each row
+band of the batch.
+
+The heap of a set is 1,024 bytes in 64 blocks of 16 bytes. Block ``j`` holds
+heap bytes ``16j`` to ``16j + 15``. Its low 8 bytes are in heap macro 0 and
+its high 8 bytes in heap macro 1, both at address ``{set, j[5:0]}``, byte 0 of
+a word in bits ``[7:0]``. The string lane reads one block a cycle from both
+macros at one address.
+
+A set returns to the writer only when the dispatcher has issued the batch's
+last field and the string lane has read its last heap block. A busy bit for
+each set is cleared by the later of the two events.
+
+Field order and credits
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The dispatcher issues a group of consecutive columns of one row in a cycle.
+A group holds at most three columns, at most ``NUM_LANES`` numeric columns and
+at most one string column, never crosses a row, and takes its numeric columns
+to lanes 0, 1 and 2 in column order. For each entry it pushes the lane code
+into the sequence FIFO in the same cycle. Each numeric lane has a credit
+counter in the dispatcher, set to the depth of that lane's FIFO at reset; a
+field is issued to a lane only with a credit, and the packer returns one
+credit each time it pops that FIFO. The numeric lanes therefore never stall.
+
+The string lane takes descriptors from its own queue, which the dispatcher
+fills against queue credits. The dispatcher also sends one end-of-batch marker
+through the queue after the last field of a batch. The string lane emits text
+in pieces of up to 16 bytes and takes one piece credit for each, so a string of
+any length fits its FIFO. Without a credit it pauses its heap reads.
+
+Packing
+~~~~~~~
+
+Each cycle the packer takes, in column order, the longest run of sequence
+entries that holds at most 32 bytes, at most one piece from each lane, and
+ends after a string piece that is not the last of its field and after the
+last field of a batch. The length of a field includes its delimiter or
+terminator. The running offset is the carried offset plus the lengths taken,
+modulo 32. It is the one loop that must close in a cycle, so its inputs
+(lengths, valid bits and lane codes of the heads) come from registers, and the
+byte rotation and merge are pipelined behind it. The last word of a batch
+leaves with ``csv_tlast`` and the offset returns to 0.
+
+Three numeric fields of at most nine characters and their delimiters are at
+most 30 bytes, so a 12-column numeric row leaves every four cycles with three
+lanes. The rate holds for batches of 16 rows or more.
+
+Unit contracts
+--------------
+
+All units but ``rfmt_regs`` run on ``core_clk`` and take an active-high
+synchronous reset ``rst`` from the core reset tree. Only control state is
+reset. Register groups of 16 flops or more with a common load enable are
+clocked through ``rfmt_clock_gate``, whose gate stays open while ``rst`` is
+high. Every core unit has an input ``test_en``, driven by ``scan_en``, for the
+test enable of its clock gates. The constants below are in ``rfmt_pkg``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Value
+     - Use
+   * - ``TYPE_INT32``, ``TYPE_DECIMAL``, ``TYPE_DATE``, ``TYPE_FP32``, ``TYPE_STRING``
+     - 0 to 4
+     - column type codes
+   * - ``FIELD_FIFO_DEPTH``
+     - 16
+     - each numeric lane FIFO, and the dispatcher's initial lane credits
+   * - ``PIECE_FIFO_DEPTH``
+     - 16
+     - string piece FIFO, and the string lane's initial piece credits
+   * - ``SEQ_FIFO_DEPTH``
+     - 32
+     - sequence FIFO
+   * - ``STR_QUEUE_DEPTH``
+     - 4
+     - string descriptor queue, and the dispatcher's initial queue credits
+   * - ``LANE_STRING``
+     - 3'd7
+     - lane code of the string lane in the sequence FIFO
+
+Numeric field record
+~~~~~~~~~~~~~~~~~~~~
+
+A numeric lane gives a compact record that the packer expands to ASCII after
+its FIFO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``len``
+     - 5
+     - characters, 0 for a null field, at most 15
+   * - ``special``
+     - 2
+     - 0 text in ``sym``, 1 ``inf``, 2 ``nan``; for 1 and 2 a ``sym[0]`` of
+       ``4'hA`` adds a leading ``-`` and ``len`` is 4, else ``len`` is 3
+   * - ``sym``
+     - 64
+     - character ``i`` in ``[4i +: 4]``, ``i = 0`` first: ``0`` to ``9``
+       digits, ``A`` ``-``, ``B`` ``.``, ``C`` ``e``, ``D`` ``+``;
+       characters at ``i >= len`` are 0
+
+Module ports
+~~~~~~~~~~~~
+
+Signals without a clock named are on ``core_clk``. ``[N]x[W]`` is an unpacked
+array of ``N`` entries of ``W`` bits, flattened in ports as ``N*W`` bits with
+entry ``n`` at ``[n*W +: W]``.
+
+``rfmt_writer``: ``clk``, ``rst``; ``col_tdata[255:0]``, ``col_tvalid``,
+``col_tlast`` (raw ports, captured inside), ``col_tready`` (registered);
+``cfg_valid``, ``cfg_enable``, ``cfg_crlf``, ``cfg_delim[7:0]``;
+bank writes ``bank_we[2:0]``, ``bank_waddr[3x8]``, ``bank_wdata[3x64]`` and
+``fill_set`` (the set that the writes go to); null store writes ``null_we``,
+``null_waddr[5:0]``, ``null_wdata[63:0]``, ``null_wmask[63:0]``; null store
+reads for the heap check ``null_re``, ``null_raddr[5:0]``, ``null_rdata[63:0]``
+(one cycle after ``null_re``), taken only in a cycle where ``null_rd_free``
+is high; heap writes ``heap_we``, ``heap_waddr[6:0]``, ``heap_wdata[127:0]``
+(one 16-byte block to both macros); the batch descriptor to the dispatcher
+``batch_valid``, ``batch_ready``, ``batch_set``, ``batch_rows[6:0]``,
+``batch_cols[4:0]``, ``batch_types[24x3]``, ``batch_scales[24x4]``,
+``batch_crlf``, ``batch_delim[7:0]``; set release pulses
+``disp_set_done[1:0]`` and ``str_set_done[1:0]``; events for the counters
+``ev_batch_ok``, ``ev_batch_rows[6:0]``, ``ev_batch_drop``,
+``ev_drop_cause[2:0]``; ``idle``.
+
+``rfmt_dispatch``: ``clk``, ``rst``; the batch descriptor as above;
+``read_set``, ``bank_re[2:0]``, ``bank_raddr[3x8]``, ``bank_rdata[3x64]``
+(one cycle after ``bank_re``); ``null_re``, ``null_raddr[5:0]``,
+``null_rdata[63:0]``; for each lane ``k < NUM_LANES``: ``lane_valid[k]``,
+``lane_type[NUM_LANESx3]``, ``lane_scale[NUM_LANESx4]``, ``lane_null[k]``,
+``lane_value[NUM_LANESx32]``, and ``lane_credit[k]`` in; the string queue
+``sq_valid``, ``sq_offset[10:0]``, ``sq_len[10:0]``, ``sq_null``, ``sq_set``,
+``sq_eob`` (end-of-batch marker, no field), ``sq_credit`` in; the sequence
+``seq_push[2:0]`` (entries 0 to 2, contiguous from 0), ``seq_lane[3x3]``,
+``seq_eor[2:0]`` (last field of a row), ``seq_eob[2:0]`` (last field of the
+batch), ``seq_crlf``, ``seq_delim[7:0]``, and ``seq_ready`` in;
+``disp_set_done[1:0]``; ``idle``.
+
+``rfmt_num_lane``: ``clk``, ``rst``; ``in_valid``, ``in_type[2:0]``,
+``in_scale[3:0]``, ``in_null``, ``in_value[31:0]``; ``out_valid``,
+``out_len[4:0]``, ``out_special[1:0]``, ``out_sym[63:0]``. The latency is
+fixed and every input cycle gives one output cycle.
+
+``rfmt_str_lane``: ``clk``, ``rst``; the string queue inputs as above and
+``sq_credit`` out (one pulse for each descriptor or marker popped); heap reads
+``heap_re``, ``heap_raddr[6:0]``, ``heap_rdata[127:0]`` (one cycle after
+``heap_re``); pieces ``p_valid``, ``p_len[4:0]`` (0 to 16), ``p_bytes[127:0]``
+(byte 0 in ``[7:0]``), ``p_last`` (last piece of the field), and
+``p_credit`` in; ``str_set_done[1:0]``; ``idle``. A null string gives one
+piece of length 0, an empty string one piece ``""``.
+
+``rfmt_packer``: ``clk``, ``rst``; for each lane ``n_valid[k]``,
+``n_len[NUM_LANESx5]``, ``n_special[NUM_LANESx2]``, ``n_sym[NUM_LANESx64]``,
+and ``n_credit[k]`` out; the pieces as above and ``p_credit`` out; the
+sequence as above and ``seq_ready`` out (pushes are allowed in any cycle in
+which it is high); ``csv_tdata[255:0]``, ``csv_tkeep[31:0]``, ``csv_tvalid``,
+``csv_tlast`` (from registers), ``csv_tready`` (raw port, load enable of the
+output register and skid entry); ``ev_word``; ``idle``.
+
+``rfmt_regs``: ``hclk``, ``hresetn`` and the AHB ports; ``core_clk``,
+``core_rst``; core side ``cfg_valid``, ``cfg_enable``, ``cfg_crlf``,
+``cfg_delim[7:0]``; events ``ev_batch_ok``, ``ev_batch_rows[6:0]``,
+``ev_batch_drop``, ``ev_drop_cause[2:0]``, ``ev_word``, ``core_idle``;
+parameter ``NUM_LANES`` for ``INFO``.
+
+Clocks, resets and crossings
+----------------------------
+
+``core_rst_n`` enters ``rfmt_reset_sync``, two flops with asynchronous reset
+that are not scanned and are bypassed by ``scan_mode``. Its output drives a
+registered tree of two levels, one register for each unit, so the units leave
+reset four ``core_clk`` edges after the release at the pin.
+
+The ``hclk`` domain uses ``hresetn`` directly as its synchronous reset. A
+transfer in the first cycle after release is therefore taken.
+
+The register file sends ``CTRL`` and ``DELIM`` to the core, and the core
+sends its counter snapshot back, each with a four-phase handshake through
+``rfmt_sync`` synchronizers. Each direction sends from a holding register
+that is never reset. The holding register loads only while its handshake is
+idle (request low and the synchronized acknowledge low) and while the sending
+side is out of reset, and the request rises one cycle after the load. If a
+reset is sampled by some flops of an edge and missed by others, the request
+cannot rise in that cycle, and one cycle later the reset holds every flop, so
+the data that the other side may be capturing stays unchanged. The receiving
+side captures the data in the cycle after its synchronized request rises.
+
+Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of 1.0 ns
+with ``set_false_path -hold``, and so is ``core_rst_n`` into the reset
+synchronizer.
+
+Test
+~~~~
+
+Every flop is a scan flop except the two reset synchronizer flops. Scan uses
+16 chains stitched by location after global placement. Chains 0 to 14 are on
+``core_clk`` and chain 15 on ``hclk``, and no chain ends on the first stage of
+a synchronizer. In ``shift`` both clocks run at 100 MHz with ``scan_en`` and
+``scan_mode`` at 1, and in ``func`` both are 0. ``scan_en`` is the test enable
+of every clock gate.
+
+Floorplan
+---------
+
+The outline is a rectangle of width to height 3:2, sized at the first
+synthesis for 48% utilization (cells and macros over the core) and fixed at
+RTL freeze. Data flows from west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - West strip
+     - column stream input registers, ``core_clk`` entry and root buffer at
+       the southwest corner, reset synchronizer
+   * - North macro band
+     - banks A0, A1, A2 and heap macro 0
+   * - South macro band
+     - banks B0, B1, B2 and heap macro 1
+   * - Staging band, between the macro bands
+     - writer, dispatcher, null store (upright, pins east)
+   * - Lane region
+     - numeric lanes as stripes, string lane at the west next to the heaps
+   * - Packer region, east
+     - lane FIFOs, packer, output registers at the east edge
+   * - Northeast corner
+     - ``rfmt_regs``, with the AHB pins above it
+
+The macros stay upright (R0 or MY), since their pins and supply stripes are on
+M4 along one vertical edge and a rotated macro would put its stripes parallel
+to the M5 straps. In each band they stand in facing pairs (A0 with A1, A2 with
+heap 0, and likewise in the south) around a routing channel of about 8 um that
+opens into the staging band. Soft blockages keep standard cells out of the
+channels, and the read capture flops sit at the channel mouths. Each macro
+input needs about 50 ps of hold buffering at every corner.
+
+The clock enters at the southwest corner. A root buffer by the pin drives one
+tree that the tree builder balances over every sink, macro clock pins
+included, with its wire estimated on M5 and routed on M5 to M7 under a
+double-width rule. The targets are 350 ps of insertion and 80 ps of skew at
+every corner.
+
+Signals route on M2 to M7. The grid is M1 and M2 rails, M5 and M6 straps at
+the stock pitch, and M7 straps that carry the supply pins, with the M6 and M7
+straps taking at most 25% of their tracks.
