@@ -159,13 +159,14 @@ Ports
      - 
      - Chain outputs.
 
-Every input except ``csv_tready`` and the four AHB address-phase controls
-(``ahb_hsel``, ``ahb_htrans``, ``ahb_hready``, ``ahb_hsize``) is captured in a
-register before any other logic. ``csv_tready`` enables the output register
+Every input except ``csv_tready`` and the five AHB address-phase controls
+(``ahb_hsel``, ``ahb_htrans``, ``ahb_hready``, ``ahb_hsize``, ``ahb_hwrite``)
+is captured in a register before any other logic. ``csv_tready`` enables the output register
 directly, so that a word is neither lost nor sent twice when the DMA drops
 ready for one cycle. The AHB controls feed the ``ahb_hreadyout`` and
 ``ahb_hresp`` registers directly, because the slave must insert a wait state in
-the data phase that follows a read's address phase.
+the data phase that follows a read's address phase and no wait state after an
+IDLE transfer.
 
 Batch format
 ------------
@@ -409,6 +410,8 @@ The counters wrap at 2^32 and are cleared only by a core reset. ``STATUS``,
 All of them come from the same core clock cycle, and a snapshot is at most 64
 ``core_clk`` cycles plus 8 ``hclk`` cycles old when it is read. ``DROP`` is set
 when a snapshot shows a ``DROPPED`` count that differs from the one before.
+The first snapshot after ``hresetn`` only sets the reference, and the snapshot
+that follows a core reset sets ``DROP`` if ``DROPPED`` was not 0.
 
 AHB-Lite timing
 ~~~~~~~~~~~~~~~

@@ -248,7 +248,9 @@ Clocks, resets and crossings
 ``core_rst_n`` enters ``rfmt_reset_sync``, two flops with asynchronous reset
 that are not scanned and are bypassed by ``scan_mode``. Its output drives a
 registered tree of two levels, one register for each unit, so the units leave
-reset four ``core_clk`` edges after the release at the pin.
+reset four ``core_clk`` edges after the release at the pin. Assertion bypasses
+the first level, so the units are in reset from the second ``core_clk`` edge
+after assertion at the pin.
 
 The ``hclk`` domain uses ``hresetn`` directly as its synchronous reset. A
 transfer in the first cycle after release is therefore taken.

@@ -1,0 +1,177 @@
+Seram-RFMT design review
+========================
+
+The plan was read against the statement of work for ordinary operation, for
+limits, errors and mode changes, and for the area, timing, clock and power
+budgets. Each row below is a fault that was shown with a concrete case, the
+change made to the plan or the reason for none, and the test or run that
+covers it. The Status column says what has been run on the design as it
+stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With ``csv_tready`` registered on entry, a one-cycle drop of ready
+       while word W1 is on the port makes the block load W2 from the stale
+       ready, so W1 is lost. The opposite pattern sends a word twice.
+     - high
+     - ``csv_tready`` drives the load enable of the output register and of
+       the skid entry directly. The packer sees a registered copy, and a
+       two-word skid absorbs the difference.
+     - Bench run ``stalls``: random ``csv_tready`` with single-cycle drops,
+       every byte checked once and in order.
+   * - R2
+     - A set returned to the writer while the string lane still reads its
+       heap. Batch N ends in a long string, N+1 waits, N+2 arrives and
+       overwrites heap words not yet read, so N prints bytes of N+2.
+     - high
+     - A busy bit for each set is cleared by the later of the dispatcher's
+       last issue and the string lane's last heap read.
+     - Bench run ``review``, case ``review_r2``: a 200-byte string of quotes
+       in the last row, two batches queued, ``csv_tready`` low for 100
+       cycles.
+   * - R3
+     - String credits counted per field. A 200-byte string makes 13 pieces
+       against one credit and overflows the FIFO once ``csv_tready`` drops.
+     - high
+     - The string lane takes a credit for each piece and pauses its heap
+       reads without one.
+     - Bench runs ``review`` and ``stalls``, case ``review_r3``: a
+       1,024-byte string of quotes (129 pieces) with long stalls.
+   * - R4
+     - The packer's run crossed an unfinished string and a batch end.
+       ``1,"abcdefghijklmnopqrst",2`` came out as ``1,"abcdefghijklmno2``
+       LF ``pqrst",``, and a new batch's first field landed in the last word
+       of the old one.
+     - high
+     - A run ends after a string piece that is not the last of its field,
+       and after the last field of a batch.
+     - Bench run ``review``, case ``review_r4``, with ``csv_tlast`` and
+       ``csv_tkeep`` checked at the batch boundary.
+   * - R5
+     - Writes in column order conflict where a column's last word and the
+       next column's first share a bank (8, 32 and 56 rows), and eight
+       masked null writes a beat waste cycles on small batches. An 8-row,
+       12-column batch took about 5.6 cycles a row.
+     - medium
+     - The writer holds two beats and stores any three held words in
+       distinct banks, and writes null tiles only for row bands present. The
+       rate is stated for batches of 16 rows or more.
+     - Bench run ``shapes`` (1, 8, 16, 32, 56 and 64 rows) and the
+       ``workload`` run's ``row_cycles`` figure.
+   * - R6
+     - Clock gates block the synchronous reset. With the output group gated
+       off by a stalled DMA, ``core_rst_n`` never clears ``csv_tvalid``.
+     - high
+     - ``rfmt_clock_gate`` keeps the gate open while its group's reset is
+       asserted.
+     - ``make check-xprop`` (reset with every enable low) and the bench run
+       ``core_reset`` (reset with ``csv_tvalid`` high and ``csv_tready``
+       low).
+   * - R7
+     - A transfer in the first cycle after ``hresetn`` is lost when a
+       synchronizer holds the slave in reset after the master has left it.
+     - medium
+     - The ``hclk`` domain uses ``hresetn`` directly as its synchronous
+       reset.
+     - Bench run ``ahb_reset``: a write and read-back in the first cycle
+       after release.
+   * - R8
+     - A reset of one side tears crossing data. A core reset during a
+       snapshot clears the counters while the ``hclk`` side captures them.
+     - medium
+     - Each direction sends from a holding register that is never reset and
+       loads only while its handshake is idle. The minimum reset lengths
+       cover the other side's synchronizer and capture.
+     - Bench run ``reset_min`` and the register file's unit bench, with each
+       reset at its minimum length in every cycle of both transfers.
+   * - R9
+     - A hand-built trunk to the lanes' centroid makes the longest clock path
+       394 um against 317 um from the core centre, and hand-balanced gated
+       branches showed 84 ps of skew.
+     - high
+     - One tree from the root buffer by the pin, balanced by the tree
+       builder, with wire on M5 to M7. A trunk to the core centre only if
+       the first tree misses.
+     - Clock tree run record with insertion and skew at every corner.
+   * - R10
+     - The seven-metal set-up kept V9 and Pad, so Pad became the routing
+       layer above M7, and the track and RC scripts still named removed
+       layers.
+     - medium
+     - The set-up removes every layer above M7 and everything that names one,
+       then checks that M7 is the top routing layer.
+     - The set-up's own check, seen to fail on the unmodified kit, and the
+       GDS layer check.
+   * - R11
+     - The locked ``cells`` value is twice the planned 52,000, so the size
+       check passes up to 156,000 synthesized cells.
+     - note
+     - Not taken. The locked value is a ceiling, because synthesis settings
+       alone move the count by half. The placed count against 52,000 is set
+       by ``NUM_LANES`` and reported as the project's own figure.
+     - First synthesis run record.
+   * - R12
+     - The limits hold no bound on clock insertion (350 ps) or skew (80 ps).
+     - note
+     - Not taken into the limits, because the sign-off clock figures count
+       only registers and not macro clock pins. The project's own script
+       measures both over all sinks at every corner.
+     - As R9.
+   * - R13
+     - Four lanes cannot beat four cycles for a 12-column row, because three
+       banks give at most three fields of a row a cycle.
+     - note
+     - ``NUM_LANES`` is 2 or 3 in practice. The planned size is corrected
+       rather than the design padded.
+     - First synthesis run record.
+   * - R14
+     - The kit's SRAM models OR each write into the old word, and the
+       fakeregfile model has one port where its LEF and Liberty are 1R1W
+       with a write mask. A reused set would show both batches' bits.
+     - medium
+     - Each macro has a model of the project's with the LEF's pins and plain
+       write behaviour.
+     - Bench run ``review``, case ``reuse_r14`` (both sets reused with
+       different data), and the sign-off macros check on pins.
+   * - R15
+     - Registering every AHB input and output makes a legal read
+       impossible. The ``ahb_hreadyout`` register cannot know of a read
+       sampled at the same edge, so it either completes the read with stale
+       data or idles low and hangs the bus on an IDLE transfer.
+     - high
+     - ``ahb_hsel``, ``ahb_htrans``, ``ahb_hready``, ``ahb_hsize`` and
+       ``ahb_hwrite`` feed the ``ahb_hreadyout`` and ``ahb_hresp`` registers
+       directly. Reads get
+       one wait state, IDLE and BUSY none.
+     - Bench run ``regs`` (every transfer kind, wait states and read data)
+       and the register file's unit bench.
+   * - R16
+     - A null string slot holding leftover data (offset and length 0xFFFF)
+       fails the heap check, so a valid batch of up to 64 rows is dropped.
+     - high
+     - Null slots and padding rows are exempt from the heap check. The
+       writer reads the null tile through a null-store read cycle that the
+       dispatcher leaves free.
+     - Bench run ``nulls``, case ``nulls`` (null slots with 0xFFFF, heap of
+       100 bytes).
+   * - R17
+     - ``hresetn`` asserted asynchronously can be sampled by some flops of
+       an edge and missed by others. A missed request flop and a reset busy
+       flop reload the holding register while the core captures it, so the
+       core keeps a mix of two configurations.
+     - medium
+     - Holding-register loads are gated by the sending side's reset, and a
+       request rises one cycle after its load, so the data stays stable
+       through a partly sampled reset.
+     - Bench run ``reset_min`` and the register file's unit bench cover the
+       whole-reset cases. A partly sampled reset cannot be shown in
+       zero-delay RTL simulation, so the case rests on the structure above
+       and is listed as open in the test plan.
