@@ -344,7 +344,7 @@ Registers
 The registers are 32 bits wide, at word addresses in a 4 KB window. Only word
 transfers (``ahb_hsize`` = 2) are legal. Reads of unmapped addresses return 0,
 and writes to them and to read-only registers are ignored with an OKAY
-response.
+response. Bits outside the listed fields read as 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
