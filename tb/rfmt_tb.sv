@@ -425,7 +425,7 @@ module rfmt_tb;
     endcase
   endfunction
 
-  function automatic string text_hex(ref text_t text, input int first, input int count);
+  function automatic string text_hex(input text_t text, input int first, input int count);
     string result;
     result = "";
     for (int k = count - 1; k >= 0; k--)
