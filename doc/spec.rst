@@ -138,7 +138,7 @@ test enable of its clock gates. The constants below are in ``rfmt_pkg``.
      - 0 to 4
      - column type codes
    * - ``FIELD_FIFO_DEPTH``
-     - 16
+     - 24
      - each numeric lane FIFO, and the dispatcher's initial lane credits
    * - ``PIECE_FIFO_DEPTH``
      - 16
@@ -235,6 +235,21 @@ sequence as above and ``seq_ready`` out (pushes are allowed in any cycle in
 which it is high); ``csv_tdata[255:0]``, ``csv_tkeep[31:0]``, ``csv_tvalid``,
 ``csv_tlast`` (from registers), ``csv_tready`` (raw port, load enable of the
 output register and skid entry); ``ev_word``; ``idle``.
+
+The sequence FIFO keeps ``SEQ_FIFO_DEPTH`` entries in its array, plus a
+register stage of ``2 * (NUM_LANES + 1)`` entries and a take window of
+``NUM_LANES + 1`` entries. ``seq_ready`` is high while the array has room for
+three pushes, and low while the packer holds four batches and the next push
+could start another. ``n_credit`` and ``p_credit`` pulse for one cycle, one
+cycle after the record leaves its FIFO. ``ev_word`` pulses one cycle after the
+word is taken. ``idle`` stays low while a batch in the sequence FIFO is still
+open.
+
+A lane credit travels from the dispatcher's issue through the bank read (three
+cycles), the numeric lane (eleven), the FIFO write, the take window and the
+credit register back to the dispatcher in about 18 cycles. Each numeric lane
+FIFO therefore has 24 entries, so that a lane can take a field every cycle at
+steady state with margin for the take window.
 
 ``rfmt_regs``: ``hclk``, ``hresetn`` and the AHB ports; ``core_clk``,
 ``core_rst``; core side ``cfg_valid``, ``cfg_enable``, ``cfg_crlf``,
