@@ -3,7 +3,7 @@
 module rfmt
   import rfmt_pkg::*;
 #(
-  parameter int NUM_LANES = 3
+  parameter int NUM_LANES = 2
 ) (
   // core clock and reset
   input  logic         core_clk,

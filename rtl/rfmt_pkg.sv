@@ -10,7 +10,7 @@ package rfmt_pkg;
   localparam logic [2:0] TYPE_STRING  = 3'd4;
 
   // queue and FIFO depths
-  localparam int FIELD_FIFO_DEPTH = 16;
+  localparam int FIELD_FIFO_DEPTH = 24;
   localparam int PIECE_FIFO_DEPTH = 16;
   localparam int SEQ_FIFO_DEPTH   = 32;
   localparam int STR_QUEUE_DEPTH  = 4;
