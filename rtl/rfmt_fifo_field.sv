@@ -32,10 +32,10 @@ module rfmt_fifo_field
 
   // Keep both pointers one-hot so that every read is a flat AND-OR and no
   // pointer bit fans out to the whole array.
-  wire  [DEPTH-1:0][WIDTH-1:0] entry;
-  logic [DEPTH-1:0]            write_ptr;
-  logic [DEPTH-1:0]            read_ptr;
-  logic [COUNT_WIDTH-1:0]      count;
+  wire  [DEPTH*WIDTH-1:0] entry;
+  logic [DEPTH-1:0]       write_ptr;
+  logic [DEPTH-1:0]       read_ptr;
+  logic [COUNT_WIDTH-1:0] count;
 
   // Store entries
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -53,7 +53,7 @@ module rfmt_fifo_field
     always_ff @(posedge entry_clk)
       data <= push_data;
 
-    assign entry[i] = data;
+    assign entry[i*WIDTH +: WIDTH] = data;
   end
 
   // Advance the pointers
@@ -109,7 +109,7 @@ module rfmt_fifo_field
     third_stored = '0;
     for (int i = 0; i < DEPTH; i++)
       if (read_ptr[(i + DEPTH - 2) % DEPTH])
-        third_stored |= entry[i][TAG_WIDTH-1:0];
+        third_stored |= entry[i*WIDTH +: TAG_WIDTH];
   end
 
   // Bypass the entry written this cycle
@@ -131,7 +131,7 @@ module rfmt_fifo_field
     head_body = '0;
     for (int i = 0; i < DEPTH; i++)
       if (read_ptr[i])
-        head_body |= entry[i][WIDTH-1:TAG_WIDTH];
+        head_body |= entry[i*WIDTH + TAG_WIDTH +: WIDTH - TAG_WIDTH];
   end
 
   assign head_len = head_tag[4:0];

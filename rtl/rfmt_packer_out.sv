@@ -26,35 +26,44 @@ module rfmt_packer_out (
 );
 
   localparam int WORD_WIDTH = 256 + 32 + 1;
+  localparam int SKID_DEPTH = 3;
 
   logic [255:0] partial;
-  logic         flush;
-  logic [4:0]   flush_end;
 
   // Merge the run behind the bytes already held
   logic [255:0] merged;
 
   always_comb
     for (int b = 0; b < 32; b++)
-      merged[b*8 +: 8] = (flush || 5'(b) < placed_start) ? partial[b*8 +: 8] : placed_bytes[b*8 +: 8];
+      merged[b*8 +: 8] = (5'(b) < placed_start) ? partial[b*8 +: 8] : placed_bytes[b*8 +: 8];
 
-  // Decide the word of this cycle
-  logic         active;
-  logic         push;
-  logic         word_last;
-  logic [4:0]   keep_end;
-  logic [31:0]  word_keep;
-  logic [255:0] word_data;
+  // Decide the words of this cycle. A run that ends its batch past a word
+  // boundary gives two: the merged full word and then its own tail, which
+  // starts the last word of the batch at byte 0.
+  logic                  active;
+  logic                  lead_push;
+  logic                  tail_push;
+  logic [1:0]            push_count;
+  logic                  lead_last;
+  logic [31:0]           lead_keep;
+  logic [31:0]           tail_keep;
+  logic [WORD_WIDTH-1:0] lead_word;
+  logic [WORD_WIDTH-1:0] tail_word;
 
-  assign active    = advance && placed_valid;
-  assign push      = (advance && flush) || (active && (placed_complete || placed_last));
-  assign word_last = (advance && flush) || (active && placed_last && !placed_split);
-  assign word_data = merged;
-  assign keep_end  = flush ? flush_end : placed_end;
+  assign active     = advance && placed_valid;
+  assign lead_push  = active && (placed_complete || placed_last);
+  assign tail_push  = active && placed_split;
+  assign push_count = 2'(lead_push) + 2'(tail_push);
+  assign lead_last  = placed_last && !placed_split;
 
   always_comb
-    for (int b = 0; b < 32; b++)
-      word_keep[b] = !word_last || keep_end == 5'd0 || 5'(b) < keep_end;
+    for (int b = 0; b < 32; b++) begin
+      lead_keep[b] = !lead_last || placed_end == 5'd0 || 5'(b) < placed_end;
+      tail_keep[b] = 5'(b) < placed_end;
+    end
+
+  assign lead_word = {lead_last, lead_keep, merged};
+  assign tail_word = {1'b1, tail_keep, placed_bytes};
 
   // Hold the partial word
   logic partial_clk;
@@ -70,56 +79,58 @@ module rfmt_packer_out (
   always_ff @(posedge partial_clk)
     partial <= placed_complete ? placed_bytes : merged;
 
-  // Send a split batch end in two cycles. The full word leaves first and the
-  // tail stays in the partial word, then leaves alone in the empty slot that
-  // the take decision left behind it.
-  always_ff @(posedge clk)
-    if (rst)
-      flush <= 1'b0;
-    else if (advance)
-      flush <= active && placed_split;
+  // Write every pushed word into the skid at the write pointer, the tail one
+  // slot behind the lead. The write does not wait for csv_tready, and a word
+  // that passes straight to the output register is dropped again by moving
+  // the read pointer over it.
+  logic [SKID_DEPTH-1:0]                 write_ptr;
+  logic [SKID_DEPTH-1:0]                 read_ptr;
+  logic [1:0]                            skid_count;
+  logic [SKID_DEPTH-1:0][WORD_WIDTH-1:0] skid;
 
-  always_ff @(posedge clk)
-    if (active && placed_split)
-      flush_end <= placed_end;
-
-  // Store words in the skid
-  wire  [1:0][WORD_WIDTH-1:0] skid;
-  logic                       skid_write;
-  logic                       skid_read;
-  logic [1:0]                 skid_count;
-
-  for (genvar i = 0; i < 2; i++) begin : g_skid
+  for (genvar i = 0; i < SKID_DEPTH; i++) begin : g_skid
     logic                  skid_clk;
+    logic                  lead_here;
+    logic                  tail_here;
     logic [WORD_WIDTH-1:0] data;
+
+    assign lead_here = lead_push && write_ptr[i];
+    assign tail_here = tail_push && write_ptr[(i + SKID_DEPTH - 1) % SKID_DEPTH];
 
     rfmt_clock_gate u_gate (
       .clk     (clk),
-      .en      (push && skid_write == 1'(i)),
+      .en      (lead_here || tail_here),
       .rst     (rst),
       .test_en (test_en),
       .gclk    (skid_clk)
     );
 
     always_ff @(posedge skid_clk)
-      data <= {word_last, word_keep, word_data};
+      data <= write_ptr[i] ? lead_word : tail_word;
 
     assign skid[i] = data;
   end
 
+  // Read the oldest word
+  logic [WORD_WIDTH-1:0] skid_head;
+
+  always_comb begin
+    skid_head = '0;
+    for (int i = 0; i < SKID_DEPTH; i++)
+      if (read_ptr[i])
+        skid_head |= skid[i];
+  end
+
   // Load the output register straight from csv_tready, so that a word is
-  // taken at exactly the edge where the DMA sampled it. A word goes into the
-  // skid as well, and stays there only when it cannot pass straight through.
+  // taken at exactly the edge where the DMA sampled it
   logic load;
   logic skid_empty;
-  logic skid_in;
-  logic skid_out;
+  logic move;
   logic output_clk;
 
   assign load       = csv_tready || !csv_tvalid;
   assign skid_empty = (skid_count == 2'd0);
-  assign skid_in    = push && !(load && skid_empty);
-  assign skid_out   = load && !skid_empty;
+  assign move       = load && (!skid_empty || lead_push);
 
   rfmt_clock_gate u_output_gate (
     .clk     (clk),
@@ -131,29 +142,39 @@ module rfmt_packer_out (
 
   always_ff @(posedge output_clk)
     if (skid_empty)
-      {csv_tlast, csv_tkeep, csv_tdata} <= {word_last, word_keep, word_data};
+      {csv_tlast, csv_tkeep, csv_tdata} <= lead_word;
     else
-      {csv_tlast, csv_tkeep, csv_tdata} <= skid[skid_read];
+      {csv_tlast, csv_tkeep, csv_tdata} <= skid_head;
+
+  // Advance the pointers and the occupancy
+  logic [1:0] count_next;
+
+  assign count_next = skid_count + push_count - 2'(move);
 
   always_ff @(posedge clk)
     if (rst) begin
       csv_tvalid <= 1'b0;
-      skid_write <= 1'b0;
-      skid_read  <= 1'b0;
+      write_ptr  <= SKID_DEPTH'(1);
+      read_ptr   <= SKID_DEPTH'(1);
       skid_count <= 2'd0;
       ev_word    <= 1'b0;
     end else begin
       if (load)
-        csv_tvalid <= !skid_empty || push;
-      skid_write <= skid_write ^ skid_in;
-      skid_read  <= skid_read ^ skid_out;
-      skid_count <= skid_count + 2'(skid_in) - 2'(skid_out);
+        csv_tvalid <= !skid_empty || lead_push;
+      if (push_count == 2'd1)
+        write_ptr <= {write_ptr[SKID_DEPTH-2:0], write_ptr[SKID_DEPTH-1]};
+      else if (push_count == 2'd2)
+        write_ptr <= {write_ptr[SKID_DEPTH-3:0], write_ptr[SKID_DEPTH-1:SKID_DEPTH-2]};
+      if (move)
+        read_ptr <= {read_ptr[SKID_DEPTH-2:0], read_ptr[SKID_DEPTH-1]};
+      skid_count <= count_next;
       ev_word    <= csv_tvalid && csv_tready;
     end
 
-  // Let the packer advance only while the output register and the skid
-  // would hold one more word even if none leaves in this cycle
-  assign advance_next = (3'(csv_tvalid) + 3'(skid_count) + 3'(push)) <= 3'd2;
+  // Let the packer advance only while the skid has room for two more words.
+  // The count already allows for the word that csv_tready takes in this
+  // cycle, which keeps a split batch end from stalling a full-rate stream.
+  assign advance_next = (count_next <= 2'd1);
 
   always_ff @(posedge clk)
     if (rst)
@@ -161,6 +182,6 @@ module rfmt_packer_out (
     else
       advance <= advance_next;
 
-  assign empty = !csv_tvalid && skid_empty && !flush;
+  assign empty = !csv_tvalid && skid_empty;
 
 endmodule

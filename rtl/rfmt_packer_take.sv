@@ -78,11 +78,17 @@ module rfmt_packer_take
       suffix_kind = SUFFIX_LF;
   endfunction
 
-  entry_t            window [WINDOW];
-  logic [WINDOW-1:0] window_valid;
-  logic [4:0]        offset;
-  logic              bubble;
-  logic              go;
+  entry_t [WINDOW-1:0] window;
+  logic   [WINDOW-1:0] window_valid;
+  logic   [4:0]        offset;
+  logic                go;
+
+  // Split out the lane codes of the window for bit selects
+  logic [LANES-1:0] window_lane [WINDOW];
+
+  always_comb
+    for (int j = 0; j < WINDOW; j++)
+      window_lane[j] = window[j].lane;
 
   // Unpack the lane fronts
   logic [4:0] front_len   [2][LANES];
@@ -162,7 +168,7 @@ module rfmt_packer_take
     for (int l = 0; l < LANES; l++) begin
       pop[l] = 1'b0;
       for (int j = 0; j < WINDOW; j++)
-        pop[l] |= take[j] && window[j].lane[l];
+        pop[l] |= take[j] && window_lane[j][l];
     end
 
   // Close the run
@@ -179,35 +185,26 @@ module rfmt_packer_take
       end
   end
 
-  // Carry the running offset. A run that ends its batch past a word boundary
-  // leaves two words, and the output takes one a cycle, so the cycle after
-  // it takes nothing.
-  logic bubble_next;
-
-  assign bubble_next = advance ? (batch_end && run_end > 7'd32) : bubble;
-
+  // Carry the running offset
   always_ff @(posedge clk)
-    if (rst) begin
+    if (rst)
       offset <= '0;
-      bubble <= 1'b0;
-    end else begin
-      if (take[0])
-        offset <= batch_end ? 5'd0 : run_end[4:0];
-      bubble <= bubble_next;
-    end
+    else if (take[0])
+      offset <= batch_end ? 5'd0 : run_end[4:0];
 
-  // Register the permission to take on its own, equal to advance without a
-  // bubble, so that the decision does not start from the wide fan-out of
-  // advance
+  // Keep a private copy of advance for the decision, so that it does not
+  // start from the wide fan-out of advance
   always_ff @(posedge clk)
     if (rst)
       go <= 1'b0;
     else
-      go <= advance_next && !bubble_next;
+      go <= advance_next;
 
-  // Refresh the entries already in the window
-  entry_t refreshed [WINDOW];
-  entry_t stayed    [WINDOW];
+  // Refresh the entries already in the window. Members are set on a local
+  // copy and the whole entry is stored, because Icarus rejects a member
+  // write on an array element with a variable index.
+  entry_t [WINDOW-1:0] refreshed;
+  entry_t [WINDOW-1:0] stayed;
 
   always_comb
     for (int m = 0; m < WINDOW; m++) begin
@@ -215,34 +212,38 @@ module rfmt_packer_take
       logic       last;
       logic       valid;
       logic       string_entry;
+      entry_t     fresh;
+      entry_t     held;
 
       len   = '0;
       last  = 1'b0;
       valid = 1'b0;
       for (int l = 0; l < LANES; l++)
-        if (window[m].lane[l]) begin
+        if (window_lane[m][l]) begin
           len   |= front_len[repeat_lane[m]][l];
           last  |= front_last[repeat_lane[m]][l];
           valid |= front_valid[repeat_lane[m]][l];
         end
       string_entry = window[m].lane[STRING];
 
-      refreshed[m]          = window[m];
-      refreshed[m].ready    = valid;
-      refreshed[m].not_last = string_entry && !last;
-      refreshed[m].length   = len + ((string_entry && !last) ? 5'd0 : (window[m].crlf ? 5'd2 : 5'd1));
+      fresh          = window[m];
+      fresh.ready    = valid;
+      fresh.not_last = string_entry && !last;
+      fresh.length   = len + ((string_entry && !last) ? 5'd0 : (window[m].crlf ? 5'd2 : 5'd1));
+      refreshed[m]   = fresh;
 
       // A string whose piece was taken but not its last stays at the head
       // and moves on to the following piece
-      stayed[m]          = window[m];
-      stayed[m].ready    = front_valid[1][STRING];
-      stayed[m].not_last = !front_last[1][STRING];
-      stayed[m].length   = front_len[1][STRING] + (!front_last[1][STRING] ? 5'd0 : (window[m].crlf ? 5'd2 : 5'd1));
+      held          = window[m];
+      held.ready    = front_valid[1][STRING];
+      held.not_last = !front_last[1][STRING];
+      held.length   = front_len[1][STRING] + (!front_last[1][STRING] ? 5'd0 : (window[m].crlf ? 5'd2 : 5'd1));
+      stayed[m]     = held;
     end
 
   // Prepare entries arriving from the sequence FIFO
-  logic [LANES-1:0] lanes_seen;
-  entry_t           incoming [WINDOW];
+  logic   [LANES-1:0]  lanes_seen;
+  entry_t [WINDOW-1:0] incoming;
 
   always_comb begin
     lanes_seen = '0;
@@ -259,6 +260,7 @@ module rfmt_packer_take
       logic [4:0]             len;
       logic                   last;
       logic                   valid;
+      entry_t                 arriving;
 
       raw = seq_entry[i*ENTRY_WIDTH +: ENTRY_WIDTH];
       for (int l = 0; l < NUM_LANES; l++)
@@ -279,13 +281,14 @@ module rfmt_packer_take
           valid |= front_valid[popped][l];
         end
 
-      incoming[i].eor      = raw[4];
-      incoming[i].crlf     = raw[5];
-      incoming[i].eob      = raw[3];
-      incoming[i].lane     = lane;
-      incoming[i].ready    = valid;
-      incoming[i].not_last = lane[STRING] && !last;
-      incoming[i].length   = len + ((lane[STRING] && !last) ? 5'd0 : (raw[5] ? 5'd2 : 5'd1));
+      arriving.eor      = raw[4];
+      arriving.crlf     = raw[5];
+      arriving.eob      = raw[3];
+      arriving.lane     = lane;
+      arriving.ready    = valid;
+      arriving.not_last = lane[STRING] && !last;
+      arriving.length   = len + ((lane[STRING] && !last) ? 5'd0 : (raw[5] ? 5'd2 : 5'd1));
+      incoming[i]       = arriving;
     end
 
   logic [COUNT_WIDTH-1:0] window_used;
@@ -322,8 +325,8 @@ module rfmt_packer_take
     end
 
   // Shift the window and refill it
-  entry_t            window_next [WINDOW];
-  logic [WINDOW-1:0] window_valid_next;
+  entry_t [WINDOW-1:0] window_next;
+  logic   [WINDOW-1:0] window_valid_next;
 
   always_comb begin
     window_valid_next = '0;
@@ -384,7 +387,7 @@ module rfmt_packer_take
       pos_next[l]    = '0;
       suffix_next[l] = '0;
       for (int j = 0; j < WINDOW; j++)
-        if (take[j] && window[j].lane[l]) begin
+        if (take[j] && window_lane[j][l]) begin
           pos_next[l]    |= entry_pos[j];
           suffix_next[l] |= suffix_kind(window[j].not_last, window[j].eor, window[j].crlf);
         end
@@ -429,6 +432,6 @@ module rfmt_packer_take
     end
 
   assign batch_done = batch_end;
-  assign empty      = !window_valid[0] && offset == 5'd0 && !bubble;
+  assign empty      = !window_valid[0] && offset == 5'd0;
 
 endmodule

@@ -126,6 +126,7 @@ module rfmt_packer_tb
 
   int     measure_on;
   int     measure_fields[$];
+  int     measure_splits;
 
   int     cover_split;
   int     cover_exact;
@@ -514,11 +515,14 @@ module rfmt_packer_tb
         words_counted++;
 
       // Count the corner cases reached
-      if (dut.u_out.flush && dut.u_out.advance)
+      if (dut.u_out.tail_push) begin
         cover_split++;
+        if (measure_on != 0)
+          measure_splits++;
+      end
       if (dut.u_take.stay)
         cover_stay++;
-      if (dut.u_out.skid_count == 2'd2)
+      if (dut.u_out.skid_count == 2'd3)
         cover_skid_full++;
       if (hold_valid)
         cover_stalled++;
@@ -661,32 +665,45 @@ module rfmt_packer_tb
     queue_batch(b);
   endtask
 
-  // Workload rows at full rate
+  // Workload batches back to back at full rate
   task automatic case_rate();
-    batch_c b;
-    int     total;
-    int     sum;
-    int     first;
-    int     last;
-    real    fields_per_cycle;
-    int     expected_rate;
+    int  total;
+    int  sum;
+    int  first;
+    int  last;
+    int  fields;
+    int  cycles;
+    int  expected_rate;
+    real row_cycles;
 
-    b = new();
-    b.rows = 64;
-    b.cols = 12;
-    b.crlf = 1'b0;
-    b.delim = 8'h2C;
-    for (int i = 0; i < 64 * 12; i++)
-      b.fields.push_back(numeric_text($sformatf("%09d", $urandom_range(999999999))));
-    finish_batch(b);
-
+    // Draw lengths of one to nine characters, so that the batch ends fall
+    // at every offset and many of them leave a split last word
     measure_fields.delete();
-    measure_on = 1;
-    queue_batch(b);
+    measure_splits = 0;
+    measure_on     = 1;
+    for (int n = 0; n < 10; n++) begin
+      batch_c b;
+      b = new();
+      b.rows  = 64;
+      b.cols  = 12;
+      b.crlf  = 1'b0;
+      b.delim = 8'h2C;
+      for (int i = 0; i < 64 * 12; i++) begin
+        int symbols[$];
+        int len;
+        len = 1 + $urandom_range(8);
+        for (int k = 0; k < len; k++)
+          symbols.push_back($urandom_range(9));
+        b.fields.push_back(numeric_symbols(symbols));
+      end
+      finish_batch(b);
+      queue_batch(b);
+    end
     drain("rate");
     measure_on = 0;
 
-    // Measure between the 8th row and the 8th last row
+    // Count from the 8th row of the first batch to the 8th last row of the
+    // last batch, which takes in nine batch ends
     total = 0;
     foreach (measure_fields[i])
       total += measure_fields[i];
@@ -700,14 +717,22 @@ module rfmt_packer_tb
       if (last < 0 && sum >= total - 8 * 12)
         last = i;
     end
-    fields_per_cycle = real'(total - 16 * 12) / real'(last - first);
-    expected_rate    = (NUM_LANES < 3) ? NUM_LANES : 3;
-    $display("[rfmt_packer_tb] rate: %0d fields, %0.2f fields per cycle, %0.2f cycles per 12-column row",
-             total, fields_per_cycle, 12.0 / fields_per_cycle);
-    $display("FIGURE row_cycles %0.2f", 12.0 / fields_per_cycle);
+    fields = 0;
+    for (int i = first + 1; i <= last; i++)
+      fields += measure_fields[i];
+    cycles        = last - first;
+    expected_rate = (NUM_LANES < 3) ? NUM_LANES : 3;
+    row_cycles    = 12.0 * real'(cycles) / real'(fields);
+    $display("[rfmt_packer_tb] rate: %0d fields in %0d cycles, %0d split batch ends, %0.3f cycles per 12-column row",
+             fields, cycles, measure_splits, row_cycles);
+    $display("FIGURE row_cycles %0.3f", row_cycles);
     $display("FIGURE lanes %0d", NUM_LANES);
-    if (total != 64 * 12 || fields_per_cycle < real'(expected_rate) - 0.001) begin
-      $display("ERROR: steady state below %0d fields per cycle", expected_rate);
+    if (total != 10 * 64 * 12 || fields != expected_rate * cycles) begin
+      $display("ERROR: steady state is not %0d fields per cycle", expected_rate);
+      errors++;
+    end
+    if (measure_splits == 0) begin
+      $display("ERROR: no split batch end during the rate measurement");
       errors++;
     end
   endtask
@@ -743,7 +768,7 @@ module rfmt_packer_tb
     case_review();
     drain("review_drops");
 
-    $display("[rfmt_packer_tb] case rate: 64 rows of 12 numeric fields of 9 characters");
+    $display("[rfmt_packer_tb] case rate: ten 64-row batches of 12 numeric fields of up to 9 characters");
     ready_mode = READY_HIGH;
     case_rate();
 
