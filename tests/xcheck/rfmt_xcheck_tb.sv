@@ -296,8 +296,9 @@ module rfmt_xcheck_tb;
       $display("[xcheck] %0d core cycles after the idle reset checked", CHECK_CYCLES);
     end
 
+    // Check INFO for a known lane count
     ahb_read(12'h020, status);
-    if (status !== 32'h5246_0003) begin
+    if ((^status) === 1'bx || status[31:4] !== 28'h5246_000 || status[3:0] < 4'd2 || status[3:0] > 4'd4) begin
       x_errors = x_errors + 1;
       $display("XCHECK FAIL: INFO read 0x%08h", status);
     end

@@ -1,0 +1,68 @@
+# Seram-RFMT flow settings
+
+RFMT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export RFMT_FLOW := $(RFMT_ROOT)/flow
+RFMT_KIT := $(RFMT_ROOT)/build/kit/asap7_7m
+
+# Design
+export DESIGN_NAME = rfmt
+export DESIGN_NICKNAME = rfmt
+export PLATFORM = asap7
+export PLATFORM_DIR = $(RFMT_KIT)
+NUM_LANES ?= 2
+export VERILOG_TOP_PARAMS = NUM_LANES $(NUM_LANES)
+export VERILOG_FILES ?= $(RFMT_ROOT)/rtl/rfmt_pkg.sv \
+	$(filter-out %/rfmt_pkg.sv,$(sort $(wildcard $(RFMT_ROOT)/rtl/*.sv)))
+export SDC_FILE = $(RFMT_FLOW)/rfmt_flow.sdc
+export RFMT_SDC = $(SDC_FILE)
+
+# Memories
+export ADDITIONAL_LEFS = $(RFMT_KIT)/lef/fakeram_256x64.lef \
+	$(RFMT_KIT)/lef/fakeregfile_64x64.lef \
+	$(RFMT_KIT)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(RFMT_KIT)/lib/NLDM/fakeram_256x64.lib \
+	$(RFMT_KIT)/lib/NLDM/fakeregfile_64x64.lib \
+	$(RFMT_KIT)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Corners
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(RFMT_FLOW)/rfmt_synth.tcl
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ABC_AREA = 0
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(RFMT_FLOW)/rfmt_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(RFMT_FLOW)/rfmt_floorplan_post.tcl
+export RFMT_UTILIZATION = 48
+export RFMT_ASPECT = 1.5
+export MACRO_PLACEMENT_TCL = $(RFMT_FLOW)/rfmt_macros.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export PDN_TCL = $(RFMT_FLOW)/rfmt_pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export SKIP_REPORT_METRICS = 1
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(RFMT_FLOW)/rfmt_scan_stitch.tcl
+export POST_RESIZE_TCL = $(RFMT_FLOW)/rfmt_place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(RFMT_FLOW)/rfmt_place_report.tcl
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 15
+export TNS_END_PERCENT = 100
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(RFMT_FLOW)/rfmt_cts_pre.tcl
+export POST_CTS_TCL = $(RFMT_FLOW)/rfmt_cts_post.tcl
