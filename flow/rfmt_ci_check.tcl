@@ -79,6 +79,13 @@ foreach inst [$block getInsts] {
   }
 }
 report_item [expr {$unconnected == 0}] "every supply pin connected" "$unconnected open"
+
+# Legalize a global placement in memory first. Cells off their rows touch no rail,
+# so the grid check would count every one of them as unconnected.
+if {[regexp {^3_[123]_} $odb_file]} {
+  puts "rfmt_ci_check: legalizing $odb_file in memory for the grid check"
+  detailed_placement
+}
 foreach net {VDD VSS} {
   set failed [catch {check_power_grid -net $net} message]
   report_item [expr {!$failed}] "grid $net connected" [expr {$failed ? [lindex [split $message "\n"] 0] : ""}]
