@@ -12,7 +12,7 @@ module rfmt_tb;
   localparam realtime RUN_LIMIT = 1.0e6;
   localparam realtime NEVER = 1.0e18;
 
-  typedef enum {READY_HIGH, READY_LOW, READY_RANDOM, READY_STALLS} ready_mode_t;
+  typedef enum {READY_HIGH, READY_LOW, READY_RANDOM, READY_STALLS, READY_HOLD_LAST} ready_mode_t;
 
   // ports
   logic         core_clk = 1'b0;
@@ -242,7 +242,7 @@ module rfmt_tb;
       "core_reset": names = '{"random", "strings", "nulls"};
       "ahb_reset": names = '{"random"};
       "reset_min": names = '{"types", "strings", "nulls", "shapes", "random"};
-      "regs":      names = '{"malformed", "types"};
+      "regs":      names = '{"malformed", "types", "shapes"};
       default:     names = '{test};
     endcase
   endfunction
@@ -252,6 +252,8 @@ module rfmt_tb;
 
   ready_mode_t   ready_mode = READY_HIGH;
   int            stall_left = 0;
+  int            hold_cycles = 100;
+  bit            last_held = 0;
   int            gap_percent = 0;
   int            gap_left = 0;
   bit            hold_after_header = 0;
@@ -264,6 +266,8 @@ module rfmt_tb;
   int            batches_ended = 0;
   int            epoch_headers = 0;
   int            epoch_ok_headers = 0;
+  int            batches_in_block = 0;
+  realtime       busy_since = 0.0;
 
   Expected       expected[$];
   Expected       current;
@@ -380,6 +384,7 @@ module rfmt_tb;
     epoch = new(core_assert_time);
     epoch_headers = 0;
     epoch_ok_headers = 0;
+    batches_in_block = 0;
     flush_done = 1;
   endfunction
 
@@ -407,6 +412,20 @@ module rfmt_tb;
     case (ready_mode)
       READY_HIGH: return 1'b1;
       READY_LOW:  return 1'b0;
+      // hold the last word of each batch
+      READY_HOLD_LAST: begin
+        if (stall_left > 0) begin
+          stall_left--;
+          return 1'b0;
+        end
+        if (csv_tvalid && csv_tlast && !last_held) begin
+          last_held = 1;
+          stall_left = hold_cycles - 1;
+          return 1'b0;
+        end
+        last_held = 0;
+        return 1'b1;
+      end
       default: begin
         if (stall_left > 0) begin
           stall_left--;
@@ -532,6 +551,8 @@ module rfmt_tb;
 
     // close the batch
     if (csv_tlast) begin
+      if (batches_in_block > 0)
+        batches_in_block--;
       if (current.epoch == epoch)
         epoch.ok_done[current.ok_index] = edge_time;
       if (keep_finished)
@@ -581,6 +602,9 @@ module rfmt_tb;
     if (beat_index == 0) begin
       batches_started++;
       epoch_headers++;
+      if (batches_in_block == 0)
+        busy_since = edge_time;
+      batches_in_block++;
       if (source.well_formed(batch)) begin
         Expected record;
         record = new;
@@ -598,6 +622,7 @@ module rfmt_tb;
       if (source.well_formed(batch)) begin
         epoch.add_ok(edge_time, source.rows(batch));
       end else begin
+        batches_in_block--;
         epoch.drop_accept.push_back(edge_time);
         epoch.last_cause = source.cause(batch);
         if (drop_expect == 0)
@@ -757,6 +782,19 @@ module rfmt_tb;
                      item.address, item.rdata, epoch.totals()));
   endfunction
 
+  // IDLE may only come from a snapshot taken while the block could have been idle. The block
+  // counts as busy from four core cycles after a header that found it empty, until the last
+  // batch in it is done.
+  function automatic void check_idle(AhbItem item);
+    realtime window_start;
+    if (!item.rdata[1] || batches_in_block == 0 || !core_rst_n)
+      return;
+    window_start = item.address_time - crossing_bound() - crossing_slack();
+    if (window_start > busy_since + 4 * core_period)
+      fail($sformatf("STATUS read %08h with IDLE set, %0d batches in the block since %0.1f ns", item.rdata,
+                     batches_in_block, busy_since));
+  endfunction
+
   function automatic void check_read(AhbItem item);
     logic [31:0] value;
     value = item.rdata;
@@ -767,9 +805,11 @@ module rfmt_tb;
       ADDR_DELIM:
         if (value != {24'd0, reg_delim})
           fail($sformatf("DELIM read %08h, expected %08h", value, {24'd0, reg_delim}));
-      ADDR_STATUS:
+      ADDR_STATUS: begin
         if (value[31:2] != 0)
           fail($sformatf("STATUS read %08h, bits above 1 set", value));
+        check_idle(item);
+      end
       ADDR_ERROR:
         if (value[31:7] != 0 || value[3:1] != 0)
           fail($sformatf("ERROR read %08h, bits outside DROP and CAUSE set", value));
@@ -1566,6 +1606,63 @@ module rfmt_tb;
     return item;
   endfunction
 
+  // A batch of one numeric field leaves the block waiting on a numeric lane alone for a few
+  // cycles. Each trial holds the batch after its header for longer than the snapshot age, and
+  // steps the hold by one cycle so that the snapshots fall at every phase of that wait.
+  task automatic run_idle_trials(CaseData source);
+    bit trials_done;
+    int batch, reads, started;
+
+    // pick the batch
+    batch = -1;
+    for (int b = source.batches() - 1; b >= 0; b--)
+      if (source.well_formed(b) && source.rows(b) == 1 && source.columns(b) == 1 &&
+          source.beat(b, 0)[66:64] != 3'd4)
+        batch = b;
+    if (batch < 0)
+      fatal($sformatf("case %s has no batch of one numeric field", source.name));
+    if (register_config() != source.cfg)
+      set_config(source.cfg);
+    note($sformatf("regs: STATUS.IDLE trials with %s batch %0d, last word held %0d cycles", source.name, batch,
+                   hold_cycles));
+    ready_mode = READY_HOLD_LAST;
+    trials_done = 0;
+    reads = 0;
+
+    fork
+      // send the trials
+      begin
+        for (int step = 0; step < 20; step++) begin
+          hold_after_header = 1;
+          started = batches_started;
+          send_batches(source, batch, 1);
+          while (batches_started == started)
+            @(negedge core_clk);
+          wait_core(120 + step);
+          hold_after_header = 0;
+          while (traffic_pending())
+            @(negedge core_clk);
+        end
+        trials_done = 1;
+      end
+
+      // read STATUS back to back
+      begin
+        AhbItem items[$];
+        while (!trials_done) begin
+          items.delete();
+          items.push_back(make_item(1'b0, ADDR_STATUS));
+          items.push_back(make_item(1'b0, ADDR_STATUS));
+          ahb_run(items);
+          reads += 2;
+        end
+      end
+    join
+
+    ready_mode = READY_HIGH;
+    note($sformatf("regs: 20 STATUS.IDLE trials done, %0d STATUS reads", reads));
+  endtask
+
   task automatic run_regs();
     CaseData bad, plain;
     AhbItem items[$];
@@ -1708,6 +1805,9 @@ module rfmt_tb;
     wait_drained("regs STATUS.IDLE");
     wait_crossing();
     expect_register(ADDR_STATUS, 32'h3, "STATUS after the word was taken");
+
+    // STATUS.IDLE through the end of single batches
+    run_idle_trials(load_case("shapes"));
 
     // configuration written inside a batch
     hold_after_header = 1;
