@@ -1,0 +1,62 @@
+Seram-RFMT runs
+===============
+
+Each row is a run that decided something. Figures come from the run's own
+reports, and each record gives the commit that it ran on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - ``kit-check``
+     - seven-metal platform
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``flow-01-synthesis`` (3 lanes, 99,421 cells)
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 18,317
+   * - ``flow-02-scan-enable-budget`` (3 lanes)
+     - global placement
+     - -439.6, then +10.0
+     - -6,513,018, then 0
+     - 
+     - 
+     - 
+     - 
+   * - ``flow-03-place-two-lanes`` (2 lanes, 79,004 cells)
+     - detailed placement
+     - +80.1 (func, slow)
+     - 0
+     - -10.7 (fast, before hold repair)
+     - none (no global route)
+     - not run
+     - 17,491
+   * - ``bench-01-function``
+     - bench and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
+Slack is for ``core_clk`` at the slow corner with ideal clocks, 30 ps of
+uncertainty and 5% derates, unless the row says otherwise. No run has reached
+the clock tree, global routing or DRC yet. ``rfmt_place.png`` is the layout
+of run ``flow-03``.
