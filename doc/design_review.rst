@@ -5,8 +5,9 @@ The plan was read against the statement of work for ordinary operation, for
 limits, errors and mode changes, and for the area, timing, clock and power
 budgets. Each row below is a fault that was shown with a concrete case, the
 change made to the plan or the reason for none, and the test or run that
-covers it. The Status column says what has been run on the design as it
-stands.
+covers it. R15 to R17 came from a second reading of the plan. The runs named
+for R9, R10 (GDS layer check) and R12 have not been made yet, because the
+design has not reached its clock tree.
 
 .. list-table::
    :header-rows: 1

@@ -295,6 +295,30 @@ a synchronizer. In ``shift`` both clocks run at 100 MHz with ``scan_en`` and
 ``scan_mode`` at 1, and in ``func`` both are 0. ``scan_en`` is the test enable
 of every clock gate.
 
+Sizes and margins
+-----------------
+
+The outline follows from the synthesized netlist at scan size. With two lanes
+the standard cells take 12,509 um2 and the nine memories 5,009 um2, so a
+utilization of 48% needs a core of 36,500 um2. At width to height 3:2 that is
+a core of 234.1 by 156.1 um (578 rows), and a die of 238.4 by 160.4 um with a
+margin of 2.16 um. The synthesized size is about 1.5 times the planned 52,000
+cells, because each numeric lane takes about 26,000 cells and the packer's
+FIFOs and crossbar about 29,000. Two lanes therefore come nearest the plan.
+
+The port budgets leave at least half the period for wire. The column stream
+has 450 ps outside, so 550 ps remain inside for a wire to the input register
+at the west edge. The CSV stream has 500 ps outside, and ``csv_tready`` drives
+the output register's load enable in the remaining 500 ps less the register's
+setup. The AHB port has 1.25 ns outside of the 2.5 ns ``hclk`` period. A bank
+read gives its data 218 ps after the clock at the typical corner (240 ps with
+the 10% derate), which leaves about 700 ps for the capture flop at the
+channel mouth. Each memory input needs about 50 ps of hold buffering.
+
+The M6 straps (0.288 um at 5.4 um pitch) block 14 of 84 tracks a pitch, 16.6%,
+and the M7 straps (0.544 um at 10.8 um pitch) 22 of 169, 13.0%. Both are under
+the 25% allowed.
+
 Floorplan
 ---------
 
