@@ -69,6 +69,12 @@ foreach inst $memories {
     "[$inst getPlacementStatus] [$inst getOrient] inside $inside clear $clear"
 }
 
+# Legalize a global placement in this session only, so that the grid and placement checks see cells on their rows
+if {![regexp {^(2_|3_5|3_place|[456]_)} $odb_file]} {
+  puts "rfmt_ci_check: legalizing $odb_file in memory"
+  detailed_placement
+}
+
 # Check supply connections and the grid
 set unconnected 0
 foreach inst [$block getInsts] {
@@ -79,23 +85,14 @@ foreach inst [$block getInsts] {
   }
 }
 report_item [expr {$unconnected == 0}] "every supply pin connected" "$unconnected open"
-
-# Legalize a global placement in memory first. Cells off their rows touch no rail,
-# so the grid check would count every one of them as unconnected.
-if {[regexp {^3_[123]_} $odb_file]} {
-  puts "rfmt_ci_check: legalizing $odb_file in memory for the grid check"
-  detailed_placement
-}
 foreach net {VDD VSS} {
   set failed [catch {check_power_grid -net $net} message]
   report_item [expr {!$failed}] "grid $net connected" [expr {$failed ? [lindex [split $message "\n"] 0] : ""}]
 }
 
-# Check legality once the cells are legalized
-if {[regexp {^(3_5|3_place|[456]_)} $odb_file]} {
-  set failed [catch {check_placement -verbose} message]
-  report_item [expr {!$failed}] "placement legal" [lindex [split $message "\n"] 0]
-}
+# Check legality
+set failed [catch {check_placement -verbose} message]
+report_item [expr {!$failed}] "placement legal" [expr {$failed ? [lindex [split $message "\n"] 0] : ""}]
 
 puts "rfmt_ci_check: [expr {$misses ? "FAIL" : "PASS"}] ($misses misses)"
 if {$misses} {

@@ -176,6 +176,7 @@ int main(int argc, char **argv) {
     lane->eval();
   }
   lane->rst = 0;
+  lane->eval();
 
   struct Pending {
     uint64_t index;
@@ -206,6 +207,10 @@ int main(int argc, char **argv) {
     } else {
       lane->in_valid = 0;
     }
+
+    // Settle the inputs while the clock is low, so that the clock gates latch
+    // enables that depend on them, then take the rising edge
+    lane->eval();
     lane->clk = 1;
     lane->eval();
     cycle++;
