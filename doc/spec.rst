@@ -347,9 +347,9 @@ RTL freeze. Data flows from west to east.
    * - Northeast corner
      - ``rfmt_regs``, with the AHB pins above it
 
-The macros stay upright (R0 or MY), since their pins and supply stripes are on
-M4 along one vertical edge and a rotated macro would put its stripes parallel
-to the M5 straps. In each band they stand in facing pairs (A0 with A1, A2 with
+The macros stay upright (R0 or MY), since their signal pins are on M4 along
+one vertical edge and their supply stripes run horizontally on M4 across the
+macro, and a rotated macro would put its stripes parallel to the M5 straps. In each band they stand in facing pairs (A0 with A1, A2 with
 heap 0, and likewise in the south) around a routing channel of about 8 um that
 opens into the staging band. Soft blockages keep standard cells out of the
 channels, and the read capture flops sit at the channel mouths. Each macro

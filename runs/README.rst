@@ -47,6 +47,22 @@ reports, and each record gives the commit that it ran on.
      - none (no global route)
      - not run
      - 17,491
+   * - ``flow-04-place-three-lanes`` (3 lanes, 104,726 cells synthesized)
+     - detailed placement
+     - +16.3 (func, slow)
+     - 0
+     - -13.8 (fast, before hold repair)
+     - none (no global route)
+     - not run
+     - 
+   * - ``flow-05-checks``
+     - project checks, each seen to fail once
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - ``bench-01-function``
      - bench and mutants
      - 

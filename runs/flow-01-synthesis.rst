@@ -30,7 +30,7 @@ ties included.
      - 3
      - 108,144
      - 19,145
-   * - netlist placed in runs 02 and 03
+   * - netlist placed in run 02
      - 3
      - 99,421
      - 18,317
@@ -53,7 +53,7 @@ Both lane counts lie far above the planned 52,000 cells. One numeric lane
 costs about 26,000 cells with the latest RTL (104,726 less 78,227), so
 NUM_LANES = 2 comes nearest the plan, and still at 1.5 times it. With the
 latest RTL, NUM_LANES = 3 is above the 104,000-cell ceiling of the limits
-file. The choice of NUM_LANES is left to the integrator.
+file. NUM_LANES was then set to 2 for the placement runs.
 
 What failed
 -----------
