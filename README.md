@@ -50,7 +50,7 @@ The test command, which CI runs, is
 
     signoff run signoff/rfmt.toml --only lock,design,bench,mutants
 
-and `bash .ci/run` runs it together with the model tests, the four-state
+and `bash .ci/run` (about 14 minutes on a clean checkout) runs it together with the model tests, the four-state
 reset check, the flow through global placement with the project's floorplan
 and scan checks, and `signoff run signoff/rfmt.toml --early` on the placed
 database.
