@@ -3,7 +3,8 @@ Bench run 01: function, throughput and mutants
 
 ``signoff run signoff/rfmt.toml --only lock,design,bench,mutants`` was run
 on the RTL as each unit landed. This record keeps the runs that changed the
-design.
+design. The last figures are from the CI run on a clean clone of commit
+b48bfdc.
 
 Throughput
 ----------

@@ -21,8 +21,9 @@ the null store between them, and the lanes and packer to the east.
 
 ## Targets and results
 
-Figures are from the runs named, on the commits that `runs/README.rst` gives.
-Placement figures use ideal clocks.
+Placement figures are from commit c42e612 and use ideal clocks. Bench,
+mutant and CI figures are from the CI run on a clean clone of commit b48bfdc
+(6 steps passed, 0 failed).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
