@@ -217,8 +217,10 @@ batch), ``seq_crlf``, ``seq_delim[7:0]``, and ``seq_ready`` in;
 
 ``rfmt_num_lane``: ``clk``, ``rst``; ``in_valid``, ``in_type[2:0]``,
 ``in_scale[3:0]``, ``in_null``, ``in_value[31:0]``; ``out_valid``,
-``out_len[4:0]``, ``out_special[1:0]``, ``out_sym[63:0]``. The latency is
-fixed and every input cycle gives one output cycle.
+``out_len[4:0]``, ``out_special[1:0]``, ``out_sym[63:0]``. The latency is 10
+cycles: a value taken with ``in_valid`` in cycle t gives its record with
+``out_valid`` in cycle t + 10. The inputs feed the first stage directly, so
+they must come from registers.
 
 ``rfmt_str_lane``: ``clk``, ``rst``; the string queue inputs as above and
 ``sq_credit`` out (one pulse for each descriptor or marker popped); heap reads

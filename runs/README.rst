@@ -63,6 +63,14 @@ reports, and each record gives the commit that it ran on.
      - 
      - 
      - 
+   * - ``conversions-01`` (all FP32, INT32, DATE inputs, 0 mismatches)
+     - numeric lane against C
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - ``bench-01-function``
      - bench and mutants
      - 

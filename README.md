@@ -28,6 +28,7 @@ mutant and CI figures are from the CI run on a clean clone of commit b48bfdc
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 1.0 GHz, placed slack no worse than -50 ps | +80.1 ps setup (func, slow), TNS 0 | flow-03 |
+| Conversions | every FP32 as `%.9g`, INT32, DATE exact | all 2^32 inputs of each, and DECIMAL boundaries, 0 mismatches | conversions-01 |
 | Throughput | a 12-column row every 12 / NUM_LANES cycles | `row_cycles` 5.998 with 2 lanes, goal 11.996 of at most 12 | bench-01 |
 | Size | about 52,000 cells as placed | 79,004 placed standard cells with NUM_LANES = 2 (99,421 synthesized with 3) | flow-03, flow-01 |
 | Outline | 3:2 at 48% utilization | 234.09 x 156.06 um core, 47.95% | flow-03 |
@@ -61,7 +62,7 @@ database.
 | `make cases` | regenerates the bench vectors in `tests/cases` from the reference model |
 | `make model-test` | runs the reference model's tests |
 | `make check-xprop` | four-state Icarus simulation: no control output unknown after reset |
-| `make check-conversions` | every FP32, INT32 and DATE input and DECIMAL boundaries through the numeric lane against C (outside CI, several hours on 12 workers) |
+| `make check-conversions` | every FP32, INT32 and DATE input and DECIMAL boundaries through the numeric lane against C (outside CI, 95 minutes on 12 workers) |
 | `make kit` | derives and checks the seven-metal platform |
 | `make synth`, `make floorplan`, `make place` | the flow stages |
 | `make flow-ci` | the flow through global placement with its checks |
@@ -92,7 +93,5 @@ See `signoff/pending` and `runs/README.rst`. In short:
   and skew, the scan shift simulation and the GDS layer check are not done.
 - Four mutants survive the bench, although the mutant check passes (28 of
   30 and 18 of 20). `tb/README.rst` gives the reason for each.
-- The exhaustive conversion check (`make check-conversions`) has not
-  finished a whole run on the final lane RTL.
 - A partly sampled `hresetn` (design review R17) is covered by the structure
   of the crossing, not by a test.
