@@ -14,8 +14,11 @@ foreach cell $::env(DONT_USE_CELLS) {
   lappend dont_use_args -dont_use $cell
 }
 
-# Elaborate and flatten
-set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
+# Elaborate and flatten. -nofsm keeps every state register in the RTL's own
+# encoding and names: FSM recoding turned the writer parser's three-bit phase
+# into six one-hot flops, two of them unnamed, and the rtl sign-off check then
+# could not pair u_writer.col_tready's next state with the RTL (run signoff-02).
+set synth_args [concat [env_var_or_empty SYNTH_ARGS] -nofsm \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 puts "rfmt_synth: coarse synthesis, flat, args $synth_args"
 synth -flatten -run :fine {*}$synth_args

@@ -1,6 +1,8 @@
 # Seram-RFMT sign-off
 
 SIGNOFF_LOG := build/signoff.log
+# Extra arguments of the sign-off command, for example --record or --release
+SIGNOFF_ARGS ?=
 SIGNOFF_SCRIPTS := check-xprop flow-check check-scan check-clock-tree check-gds-layers check-shares check-views
 
 .PHONY: signoff signoff-run signoff-scripts ci
@@ -20,7 +22,7 @@ signoff:
 
 signoff-run:
 	mkdir -p build
-	set -o pipefail; $(SIGNOFF) run $(CONFIG) 2>&1 | tee $(SIGNOFF_LOG)
+	set -o pipefail; $(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG)
 
 # Early sign-off on the placed database
 signoff-early:
