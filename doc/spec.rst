@@ -453,13 +453,13 @@ RTL freeze
 
 The RTL is frozen at commit 278eb52 with ``NUM_LANES`` = 2. The first pass
 through clock tree and routing called for no RTL change that it could
-confirm. Its one RTL-related miss is the clock insertion delay at the slow
-corner, which fewer and larger clock gate groups might shorten. That change
-is not made, and the miss is listed as open.
+confirm. Its one RTL-related miss, the clock insertion delay at the slow
+corner, was met without regrouping the clock gates, by the trunk and H-tree
+of clock tree attempt 4 (run flow-12).
 
-The first whole sign-off run (run signoff-01) called for two RTL changes, and
-the design is rebuilt from the changed RTL rather than patched. Both keep the
-function and the outline.
+The first whole sign-off run (run signoff-01) and the grouped run signoff-02
+called for three RTL changes, and the design is rebuilt from the changed RTL
+rather than patched. All keep the function and the outline.
 
 .. list-table::
    :header-rows: 1
@@ -475,3 +475,15 @@ function and the outline.
      - the worst setup path at the slow corner (-85.8 ps) ran from
        ``u_writer.count`` through the pop logic into the 300 selects of an
        entry
+   * - the string lane's ``acc_byte`` is a packed array
+       (``logic [ACC_BYTES-1:0][7:0]``) instead of an unpacked one
+     - synthesis turned the unpacked array into a memory, widened it to three
+       128-bit rows and named the flops after the rows, so the ``rtl`` check
+       paired bytes 16 and 32 with RTL bytes 1 and 2 (273 registers of
+       run signoff-01)
+
+One synthesis setting changed for the same check: Yosys's FSM recoding is
+switched off (``-nofsm``). It had recoded the writer parser's three-bit
+``phase`` into six one-hot flops, two of them unnamed, and the ``rtl`` check
+could not pair ``u_writer.col_tready`` (run signoff-02; cause and check in
+run rtl-01).

@@ -192,6 +192,14 @@ reports, and each record gives the commit that it ran on.
      - 0
      - 0
      - 13,875
+   * - ``rtl-01-state-encoding`` (synthesis of d76e8ac)
+     - synthesis without FSM recoding; rtl check 6 of 6 on the synthesized netlist
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Slack is for ``core_clk`` at the slow corner with ideal clocks, 30 ps of
 uncertainty and 5% derates, unless the row says otherwise. Hold is at the
