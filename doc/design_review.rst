@@ -7,11 +7,12 @@ budgets. Each row below is a fault that was shown with a concrete case, the
 change made to the plan or the reason for none, and the test or run that
 covers it. R15 to R17 came from a second reading of the plan. The bench runs
 named below are those of the bench check in run signoff-01, which passed 16 of
-16. The clock rows (R9, R12) are covered by the clock tree attempts of run
-flow-06 and by the clock check on the routed design of run flow-08, and R10 by
-run kit-check and the GDS layer check of run flow-08. A row is closed when the
-test or run named for it passes. Two rows are open, R9 because the tree misses
-its targets and R17 because no test can show its case.
+16, as it did again in the whole run signoff-03. The clock rows (R9, R12) are
+covered by the clock tree attempts of runs flow-06 and flow-12 and by the clock
+check on the routed designs of runs flow-10 and flow-16, and R10 by run
+kit-check and the GDS layer check of run flow-16 (in run signoff-03). A row is
+closed when the test or run named for it passes. One row is open, R17, because
+no test can show its case.
 
 .. list-table::
    :header-rows: 1
@@ -128,7 +129,9 @@ its targets and R17 because no test can show its case.
        both on the routed design of run flow-10: 322.5 ps and 73.8 ps at the
        slow corner, 231.9 ps and 60.9 ps at the fast corner
        (``make check-clock-tree``), and clock-pin slew of 40.6 ps at TT
-       (run signoff-02).
+       (run signoff-02). On the rebuild of run flow-16: 318.0 ps and 61.3 ps
+       at the slow corner, 227.4 ps and 49.8 ps at the fast corner, 34.4 ps
+       of clock-pin slew at TT (run signoff-03).
      - closed
    * - R10
      - The seven-metal set-up kept V9 and Pad, so Pad became the routing
@@ -151,7 +154,8 @@ its targets and R17 because no test can show its case.
        alone move the count by half. The placed count against 52,000 is set
        by ``NUM_LANES`` and reported as the project's own figure.
      - First synthesis run record (run flow-01). The size check of run
-       signoff-01 passed at 82,254 synthesized cells.
+       signoff-01 passed at 82,254 synthesized cells, and that of run signoff-03
+       at 83,627.
      - closed
    * - R12
      - The limits hold no bound on clock insertion (350 ps) or skew (80 ps).
@@ -173,8 +177,8 @@ its targets and R17 because no test can show its case.
      - ``NUM_LANES`` is 2 or 3 in practice. The planned size is corrected
        rather than the design padded.
      - First synthesis run record (run flow-01). The specification now
-       gives the measured size of 82,254 synthesized cells with two lanes
-       (run signoff-01) as the planned size.
+       gives the measured size of 83,627 synthesized cells with two lanes
+       (run signoff-03; 82,254 in run signoff-01) as the planned size.
      - closed
    * - R14
      - The kit's SRAM models OR each write into the old word, and the

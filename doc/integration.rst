@@ -77,19 +77,19 @@ against the block.
      - Earliest arrival (ps)
      - Skew (ps)
    * - slow (SS)
-     - 322.5
-     - 248.7
-     - 73.8
+     - 318.0
+     - 256.7
+     - 61.3
    * - fast (FF)
-     - 231.9
-     - 171.0
-     - 60.9
+     - 227.4
+     - 177.6
+     - 49.8
 
 The figures are from ``make check-clock-tree`` on the routed and extracted
-design of run flow-10. An arrival is measured from the ``core_clk`` pin in the
+design of run flow-16 (in run signoff-03). An arrival is measured from the ``core_clk`` pin in the
 late analysis and includes the 5% late derate. Both corners meet the targets.
 Sign-off's mean register arrival, which the port budgets are counted from, is
-263.8 ps at SS, 210.7 ps at TT and 183.3 ps at FF (run signoff-02).
+266.8 ps at SS, 213.8 ps at TT and 186.6 ps at FF (run signoff-03).
 
 ``hclk`` enters on M5 near the northeast corner and clocks only the 266 flops
 of the register file's ``hclk`` side, which form scan chain 15. The same check
@@ -427,8 +427,9 @@ Open items
 
 These items of the pending list bear on integration:
 
-* No whole sign-off run in one call has been made on the routed database of
-  run flow-10. Run signoff-02 ran its checks in groups, and all of them pass
-  but ``rtl`` (one register, ``u_writer.col_tready``).
+* The whole sign-off run on the routed database of run flow-16 (run
+  signoff-03) passes every check but ``electrical``: one net of 125 loads in
+  the dispatcher reads 0.332 ns of slew at FF against 0.32 ns. It is internal
+  to the block and does not change the views.
 * The reset assertion path to ``csv_tvalid`` and ``col_tready`` is untimed
   (see the reset section).

@@ -149,9 +149,10 @@ instance (``macro_mw``), and the drop is then computed on each supply net with
 the net fed at its block pins, which are the M7 straps. Sign-off uses its
 typical corner for power, at which 3% of the 0.70 V supply is 21 mV.
 
-Sign-off's drop on the routed design of run flow-10 (run signoff-02) is
-2.01% on VDD (14.1 mV) and 1.89% on VSS (13.3 mV), both worst at the null
-store macro, on the workload's 98.9 mW. Both are within the limit. (In run
+Sign-off's drop on the routed design of run flow-16 (run signoff-03) is
+2.014% on VDD (14.1 mV) and 1.897% on VSS (13.3 mV), both worst at the null
+store macro, on the workload's 98.68 mW. Run signoff-02 read 2.01% and 1.89%
+on the routed design of run flow-10, with the same grid. Both are within the limit. (In run
 signoff-01 the power run had stopped on a name clash between output registers
 and their port bits, which the flops' ``_q`` names removed.)
 
@@ -191,6 +192,20 @@ estimate, and it is over the limit on both rails:
      - workload, 5 mW and 3 mW per memory
      - 2.01%
      - 1.89%
+     - 3%
+   * - flow-16
+     - flow report stage, estimate
+     - SS, 0.63 V
+     - timer default, Liberty views
+     - 7.44%
+     - 7.17%
+     - 3%
+   * - signoff-03
+     - sign-off power and drop, on flow-16
+     - TT
+     - workload, 5 mW and 3 mW per memory
+     - 2.014%
+     - 1.897%
      - 3%
 
 Note that sign-off holds the M7 straps at the supply over their whole

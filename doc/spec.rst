@@ -315,8 +315,9 @@ the standard cells take 12,509 um2 and the nine memories 5,009 um2, so a
 utilization of 48% needs a core of 36,500 um2. At width to height 3:2 that is
 a core of 234.1 by 156.1 um (578 rows), and a die of 238.4 by 160.4 um with a
 margin of 2.16 um. The planned size of 52,000 cells was an estimate made
-before synthesis, and it is corrected to the measured 82,254 synthesized cells
-with ``NUM_LANES`` = 2 (run signoff-01, size check). One numeric lane costs
+before synthesis, and it is corrected to the measured 83,627 synthesized cells
+with ``NUM_LANES`` = 2 (run signoff-03, size check; 82,254 in run signoff-01,
+before the packed ``acc_byte`` and synthesis without FSM recoding). One numeric lane costs
 about 26,000 cells (run flow-01), so 2, the smallest lane count accepted, is
 the nearest that the design can come to the estimate.
 

@@ -200,10 +200,37 @@ reports, and each record gives the commit that it ran on.
      - 
      - 
      - 
+   * - ``flow-16-rebuild`` (packed acc_byte, -nofsm, scan restitch; clean clone of d76e8ac)
+     - routed, filled, GDS, 86,421 cells, 7,814 repair buffers
+     - +12.6 (sign-off, signoff-03)
+     - 0
+     - +7.3 (sign-off, signoff-03)
+     - 0
+     - 0
+     - 13,152
+   * - ``signoff-03`` (whole run with --record on flow-16)
+     - SIGNOFF FAIL: electrical (one net at FF), record (stale row)
+     - +12.6
+     - 0
+     - +7.3
+     - 
+     - 0
+     - 13,152
+   * - ``flow-17-eco-slew`` (ECO on flow-16, not finished)
+     - one buffer; detailed route left 39 shorts after two DRT-1231 retries
+     - 
+     - 
+     - 
+     - 
+     - 39
+     - 
 
 Slack is for ``core_clk`` at the slow corner with ideal clocks, 30 ps of
 uncertainty and 5% derates, unless the row says otherwise. Hold is at the
 fast corner. ``rfmt_place.png`` is the layout
 of run ``flow-03`` and ``rfmt_final.png`` the routed layout of run ``flow-08``.
 ``rfmt_units.png``, ``rfmt_clock.png``, ``rfmt_power.png`` and
-``rfmt_congestion.png`` are of run ``flow-10`` (``make pictures``).
+``rfmt_congestion.png`` are of run ``flow-16`` (``make pictures``); the
+pictures of run ``flow-10`` that its record names are replaced by them.
+``signoff.csv`` is written by ``signoff run signoff/rfmt.toml --record``
+(run ``signoff-03``) and read by the ``record`` check of later runs.

@@ -8,20 +8,19 @@ second AXI4-Stream to the host DMA. An AHB-Lite slave on the 400 MHz fabric
 clock holds the configuration and the counters. The block is one flat level,
 `rfmt`, on ASAP7 at 1.0 GHz with seven metal layers and nine SRAM macros.
 
-**Status: not signed off.** The design is routed to a GDS with no routing
-violation (run `flow-10`), and every sign-off check in both modes at SS, TT and
-FF passes in run `signoff-02` (on the flow-10 database, in groups) except
-`rtl`, where one register (`u_writer.col_tready`) of 15,128 differs from the
-RTL. No whole `signoff run` in one call has been made on this
-database yet, so there is no single SIGNOFF verdict and no `runs/signoff.csv`
-record. The figures below come from runs `flow-10` (flow of commit 87abd7a up to
-the clock tree and bac2152 after it) and `signoff-02` (configuration of commit
-874cc08). Commits after the flow (the string lane's packed `acc_byte`, the
-scan restitch) are not in that database; the next `make signoff` takes them.
+**Status: not signed off.** The block is rebuilt from a clean checkout and
+routed to a GDS with no routing violation (run `flow-16`, commit d76e8ac), and
+the whole `signoff run` in one call (run `signoff-03`, with `--record`) passes
+every check in both modes at SS, TT and FF except `electrical`: one net of 125
+loads in the dispatcher reads 0.332 ns of slew at FF against 0.32 ns. That miss
+stands in `signoff/pending`, so the verdict is SIGNOFF OPEN (run `signoff-04`
+on the same database), and there is no release yet. The figures below come
+from runs `flow-16` and `signoff-03` (configuration of commit bb3b5e8, views
+of commit 552060a).
 
 ![Placement by unit](runs/rfmt_units.png)
 
-The picture shows the routed design of run `flow-10` coloured by unit: banks
+The picture shows the routed design of run `flow-16` coloured by unit: banks
 A0 to A2 and heap 0 in the north band, B0 to B2 and heap 1 in the south band,
 the null store between them, the writer and dispatcher to the west, the two
 numeric lanes and the string lane in the middle and the packer to the east.
@@ -32,20 +31,21 @@ The clock tree, the grid and the routed wire density of the same run are in
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz, slack not negative in both modes at SS, TT, FF | setup +39.6 ps (func SS), hold +1.1 ps (FF); shift setup +803 ps | signoff-02 |
+| Core clock | 1.0 GHz, slack not negative in both modes at SS, TT, FF | setup +12.6 ps (func SS), +221.8 (TT), +277.5 (FF); hold +35.3 (SS), +17.8 (TT), +7.3 ps (FF); shift setup +817.9 ps | signoff-03 |
 | Conversions | every FP32 as `%.9g`, INT32, DATE exact | all 2^32 inputs of each, and DECIMAL boundaries, 0 mismatches | conversions-01 |
-| Throughput | a 12-column row every 12 / NUM_LANES cycles | `row_cycles` 5.998 with 2 lanes | bench-02 |
-| Size | 82,254 synthesized cells (corrected from the plan's 52,000) | 82,494 synthesized, 94,222 routed standard cells with NUM_LANES = 2 | signoff-02, flow-10 (open) |
-| Outline | die 238.41 x 160.38 um (38,237 um2) | die 38,236 um2, core 36,532 um2, cells 13,725 um2 | signoff-02 |
-| Layers | signals on M2 to M7, nothing above M7 | 0 routing violations, DRC and LVS pass, GDS layer check PASS | flow-10, signoff-02 |
-| Insertion delay, skew | at most 350 ps and 80 ps | slow 322.5 ps, 73.8 ps; fast 231.9 ps, 60.9 ps | flow-10 (check-clock-tree) |
-| Clock-pin slew | at most 60 ps at TT | 40.6 ps | signoff-02 |
-| Grid straps | at most 25% of M6 and M7 tracks | M6 15.6%, M7 13.6% | flow-10 |
-| Vt mix | SLVT at most 32% of cells | 6.4% (6,065 of 94,222) | flow-10 |
-| Scan | 16 chains, chain 15 on `hclk`, shift simulation | 16 chains, 15,197 scan flops, shift check PASS | flow-10 |
-| Power | on the bench workload | 98.9 mW at TT (memories at their assumed 5 and 3 mW) | signoff-02 |
-| Static IR drop | at most 3% per rail | VDD 2.01% (14.1 mV), VSS 1.89%, at the null store, on the workload's 98.9 mW; the flow's own vectorless analysis at SS reads 5.77% and 6.15% | signoff-02 |
-| Mutants | 85% of 30, 70% of 20 control | 30 of 30, 19 of 20 | bench-02 |
+| Throughput | a 12-column row every 12 / NUM_LANES cycles | `row_cycles` 5.998 with 2 lanes | signoff-03 (bench) |
+| Size | 83,627 synthesized cells (corrected from the plan's 52,000) | 83,627 synthesized, 86,421 routed standard cells (without taps and fill) with NUM_LANES = 2 | signoff-03, flow-16 (open) |
+| Outline | die 238.41 x 160.38 um (38,237 um2) | die 38,236 um2, core 36,532 um2, cells 13,152 um2 | signoff-03 |
+| Layers | signals on M2 to M7, nothing above M7 | 0 routing violations, DRC and LVS pass, 4,464,791 shapes on M1 to M7 and none above | flow-16, signoff-03 |
+| Insertion delay, skew | at most 350 ps and 80 ps | slow 318.0 ps, 61.3 ps; fast 227.4 ps, 49.8 ps | signoff-03 (check-clock-tree) |
+| Clock-pin slew | at most 60 ps at TT | 34.4 ps | signoff-03 |
+| Slew | at most 0.32 ns | 0.3149 ns at SS and TT; **0.3319 ns at FF on 46 loads of one net (open)** | signoff-03 |
+| Grid straps | at most 25% of M6 and M7 tracks | M6 15.6%, M7 13.6% | signoff-03 (check-shares) |
+| Vt mix | SLVT at most 32% of cells | 7.2% (6,206 of 86,421) | signoff-03 (check-shares) |
+| Scan | 16 chains, chain 15 on `hclk`, shift simulation | 16 chains, 15,192 scan flops, shift check PASS | signoff-03 (check-scan) |
+| Power | on the bench workload | 98.68 mW at TT (memories at their assumed 5 and 3 mW) | signoff-03 |
+| Static IR drop | at most 3% per rail | VDD 2.014% (14.1 mV), VSS 1.897%, at the null store; the flow's own vectorless analysis at SS reads 7.44% and 7.17% | signoff-03, flow-16 |
+| Mutants | 85% of 30, 70% of 20 control | 30 of 30, 19 of 20 | bench-02; mutants pass in signoff-03 |
 
 ## Running
 
@@ -72,8 +72,8 @@ database.
 | `make check-conversions` | every FP32, INT32 and DATE input and DECIMAL boundaries through the numeric lane against C (outside CI, 95 minutes on 12 workers) |
 | `make kit` | derives and checks the seven-metal platform |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages, to the routed GDS |
-| `make signoff` | rebuilds every stage, runs `signoff run` whole and the project's scripts |
-| `make eco` | routed ECO for slew, setup and hold (not yet working on this block, runs flow-09 and flow-13; not part of `make signoff`) |
+| `make signoff` | rebuilds every stage and the views, runs `signoff run` whole (`SIGNOFF_ARGS=--record` or `--release` are passed on) and the project's scripts; run flow-16 built on 14 threads (`FLOW_CORES=14`) |
+| `make eco` | routed ECO for slew, setup and hold (not yet routing clean on this block, runs flow-09, flow-13 and flow-17; not part of `make signoff`) |
 | `make views` | hand-off views of the routed block under `build/views`: netlists, SPEF per corner, SDC per mode, abstract LEF, Liberty at SS, TT and FF |
 | `make check-views` | loads the abstract and the timing models in a small parent and times it at each corner (`check-views-bad` shows it failing on a damaged model) |
 | `make manifest MANIFEST_RUN=...` | writes `release/manifest.rst`: each hand-off file with its size and SHA-256 |
@@ -87,9 +87,10 @@ database.
 The routed database, GDS, netlists and parasitics are rebuilt by `make
 signoff` and `make views` and are not kept in the repository. The views that a parent reads (abstract LEF,
 Liberty at SS, TT and FF, SDC for both modes and the boundary SDC per corner)
-are committed under `views/`, built from the flow-10 database, and sign-off's
-`rebuilt` check compares them with a fresh `make views`. The netlists and the
-SPEF per corner are rebuilt by `make views` and listed by `make manifest`.
+are committed under `views/`, built from the flow-16 database, and sign-off's
+`rebuilt` check compares them with a fresh `make views` (9 of 9 in run
+signoff-03). The netlists and the SPEF per corner are rebuilt by `make views`
+and listed with their SHA-256 by `make manifest` in `release/manifest.rst`.
 Integration is described in `doc/integration.rst` and the grid in
 `doc/power_grid.rst`.
 
@@ -112,29 +113,40 @@ Integration is described in `doc/integration.rst` and the grid in
 
 ## Closed and open
 
-Closed in runs flow-10 and signoff-02: setup and hold in both modes at every
-corner; clock insertion, skew and clock-pin slew (clock tree attempt 4: an own
-trunk and H-tree to 16 taps with the clock gates cloned at the taps); slew and
-capacitance; gate-level simulation from random starts (the stream handshakes
-are now held low from the assertion of `core_rst_n`); equivalence, crossings,
-structure, parasitics, placement, macros, grid, routing, DRC and LVS; power;
-the scan shift, grid share, SLVT share, GDS layer and hand-off view checks.
+Closed in runs flow-16 and signoff-03 (whole run, one call): setup and hold in
+both modes at every corner; the `rtl` check (the last register,
+`u_writer.col_tready`, was unpaired because synthesis recoded the writer
+parser's state register; synthesis now runs without FSM recoding, run
+`rtl-01`); clock insertion, skew and clock-pin slew (clock tree attempt 4: an
+own trunk and H-tree to 16 taps with the clock gates cloned at the taps);
+capacitance; gate-level simulation from random starts; equivalence,
+crossings, structure, parasitics, placement, macros, grid, routing, DRC and
+LVS; power and static drop; the committed views (`rebuilt`); the record
+(`runs/signoff.csv`, written by run signoff-03); the scan shift, grid share,
+SLVT share, GDS layer and hand-off view checks. The scan restitch after the
+tree cut the hold buffers from 11,294 to 4,270 after the tree and from 1,949
+to 293 after global route.
 
 Open (`signoff/pending`, run records in `runs/`):
 
-- `rtl`: `u_writer.col_tready` differs from the RTL in the check; the
-  difference runs through two unnamed flops, and its cause is not found.
-- The static drop passes sign-off (2.01%), but the flow's vectorless estimate at
-  the slow corner (213 mW) reads 5.8% and 6.2%. Run flow-15 found where it
+- `electrical`: 46 gate inputs at 0.3319 ns of slew at FF (0.32 allowed), all
+  loads of one net in the dispatcher (a BUFx10 into 125 inputs; 0.3149 ns at
+  SS). The flow judged it after global route on estimated parasitics. The
+  routed ECO that splits it did not route clean (run flow-17). The fix at the
+  cause, a fan-out bound in the flow, needs a rebuild. No release until this
+  passes.
+- The routed ECO (`make eco`) stops on pins without access point (DRT-1231)
+  far from the change and, after retries, leaves shorts (runs flow-09,
+  flow-13, flow-17); it is not part of `make signoff`.
+- Size: 86,421 routed standard cells against the plan's 52,000 (row
+  `placed_cells`); with NUM_LANES = 2, the smallest count accepted, one numeric
+  lane costs about 26,000 cells.
+- The flow's own vectorless drop estimate at SS reads 7.4% and 7.2%, while
+  sign-off's drop on the workload is 2.0% and 1.9%. Run flow-15 found where it
   builds up and a grid that reads 1.97% on that estimate; it is not adopted.
-- No whole sign-off run in one call on this database, so no single verdict
-  and no `runs/signoff.csv` (`record`); no release yet.
-- Size: 94,222 routed cells, 1.15 times the synthesized count, of which
-  16,482 are repair buffers (mostly hold). The scan restitch after the tree
-  (run flow-11, committed after flow-10) cut the hold buffers from 11,164 to
-  4,312 on the placed design; it is not yet in a routed run.
-- The routed ECO (`make eco`) stops on pins without access point
-  (DRT-1231) on this block (runs flow-09, flow-13). Run flow-10 needed none.
+- Release 1.0 is not made: the release run needs nothing open.
+- A second build from a clean checkout to show that the hand-off sums repeat
+  is recorded in `release/manifest.rst` only as far as it was run.
 - One mutant survives (a parser band bit, shown equivalent in
   `tb/README.rst`); the bars pass.
 - A partly sampled `hresetn` (design review R17) rests on the structure of
@@ -142,3 +154,7 @@ Open (`signoff/pending`, run records in `runs/`):
 - The reset assertion path from `core_rst_n` to `csv_tvalid` and
   `col_tready` runs through clear arcs, which static timing does not
   propagate, so it is untimed (see `doc/integration.rst`).
+- The flow times a path from `core_rst_n` through the reset bypass to
+  `csv_tvalid` that neither sign-off mode has (it leaves `scan_mode` free), and
+  reads it at about -0.5 ns (run flow-16); a flow-only exception for it waits
+  for the next rebuild.
