@@ -224,6 +224,14 @@ reports, and each record gives the commit that it ran on.
      - 
      - 39
      - 
+   * - ``signoff-04`` (whole run on flow-16, slew miss pending)
+     - SIGNOFF OPEN: electrical; second build equal through placement
+     - +12.6
+     - 0
+     - +7.3
+     - 
+     - 0
+     - 13,152
 
 Slack is for ``core_clk`` at the slow corner with ideal clocks, 30 ps of
 uncertainty and 5% derates, unless the row says otherwise. Hold is at the

@@ -145,8 +145,11 @@ Open (`signoff/pending`, run records in `runs/`):
   sign-off's drop on the workload is 2.0% and 1.9%. Run flow-15 found where it
   builds up and a grid that reads 1.97% on that estimate; it is not adopted.
 - Release 1.0 is not made: the release run needs nothing open.
-- A second build from a clean checkout to show that the hand-off sums repeat
-  is recorded in `release/manifest.rst` only as far as it was run.
+- A second build from a clean checkout gave the same SHA-256 as run flow-16
+  for the synthesized netlist and the databases through detailed placement;
+  it was stopped in detailed routing, so the sums of the routed database, GDS
+  and views in `release/manifest.rst` are not yet shown to repeat (run
+  signoff-04).
 - One mutant survives (a parser band bit, shown equivalent in
   `tb/README.rst`); the bars pass.
 - A partly sampled `hresetn` (design review R17) rests on the structure of
