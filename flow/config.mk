@@ -75,7 +75,9 @@ export MIN_CLK_ROUTING_LAYER = M5
 # Global routing, with slew, capacitance and fan-out repair on its parasitics
 export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = $(RFMT_FLOW)/rfmt_grt_pre.tcl
-export SLEW_MARGIN = 10
+# The slow net of run flow-16 passed the repair on estimated parasitics with 10% margin and read 0.3319
+# against 0.32 ns once extracted (run signoff-03): the estimate was at least 13% low there. 20% covers it.
+export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
 
 # Fill
