@@ -1,17 +1,17 @@
 name,figure,value
 rfmt,bench_lanes,2
 rfmt,bench_row_cycles,5.998
-rfmt,cell_area_um2,13151.7
+rfmt,cell_area_um2,13211.4
 rfmt,core_area_um2,36532.1
 rfmt,die_area_um2,38236.2
 rfmt,excepted_endpoints,596
 rfmt,exceptions,12
-rfmt,hold_slack_ns,0.00726
+rfmt,hold_slack_ns,0.00866
 rfmt,max_delays_ns,1
 rfmt,period_ns,1
-rfmt,power_mw,98.6805
+rfmt,power_mw,98.7834
 rfmt,row_cycles_times_lanes,11.996
-rfmt,setup_slack_ns,0.012611
+rfmt,setup_slack_ns,0.029077
 rfmt,synth_cells,83627
-rfmt,timed_endpoints,63674
-rfmt,wire_length_um,558756
+rfmt,timed_endpoints,63660
+rfmt,wire_length_um,573672
