@@ -7,10 +7,11 @@ budgets. Each row below is a fault that was shown with a concrete case, the
 change made to the plan or the reason for none, and the test or run that
 covers it. R15 to R17 came from a second reading of the plan. The bench runs
 named below are those of the bench check in run signoff-01, which passed 16 of
-16, as it did again in the whole run signoff-03. The clock rows (R9, R12) are
-covered by the clock tree attempts of runs flow-06 and flow-12 and by the clock
-check on the routed designs of runs flow-10 and flow-16, and R10 by run
-kit-check and the GDS layer check of run flow-16 (in run signoff-03). A row is
+16, as it did again in the whole runs signoff-03 and signoff-05. The clock rows
+(R9, R12) are covered by the clock tree attempts of runs flow-06 and flow-12 and
+by the clock check on the routed designs of runs flow-10, flow-16 and flow-18,
+and R10 by run kit-check and the GDS layer check of runs flow-16 and flow-18
+(in runs signoff-03 and signoff-05). A row is
 closed when the test or run named for it passes. One row is open, R17, because
 no test can show its case.
 
@@ -131,7 +132,9 @@ no test can show its case.
        (``make check-clock-tree``), and clock-pin slew of 40.6 ps at TT
        (run signoff-02). On the rebuild of run flow-16: 318.0 ps and 61.3 ps
        at the slow corner, 227.4 ps and 49.8 ps at the fast corner, 34.4 ps
-       of clock-pin slew at TT (run signoff-03).
+       of clock-pin slew at TT (run signoff-03). On the rebuild of run
+       flow-18: 304.7 ps and 58.9 ps at the slow corner, 217.5 ps and 49.3 ps
+       at the fast corner, 36.8 ps of clock-pin slew at TT (run signoff-05).
      - closed
    * - R10
      - The seven-metal set-up kept V9 and Pad, so Pad became the routing

@@ -77,24 +77,25 @@ against the block.
      - Earliest arrival (ps)
      - Skew (ps)
    * - slow (SS)
-     - 318.0
-     - 256.7
-     - 61.3
+     - 304.7
+     - 245.8
+     - 58.9
    * - fast (FF)
-     - 227.4
-     - 177.6
-     - 49.8
+     - 217.5
+     - 168.1
+     - 49.3
 
 The figures are from ``make check-clock-tree`` on the routed and extracted
-design of run flow-16 (in run signoff-03). An arrival is measured from the ``core_clk`` pin in the
+design of run flow-18 (in run signoff-05). An arrival is measured from the ``core_clk`` pin in the
 late analysis and includes the 5% late derate. Both corners meet the targets.
 Sign-off's mean register arrival, which the port budgets are counted from, is
-266.8 ps at SS, 213.8 ps at TT and 186.6 ps at FF (run signoff-03).
+254.8 ps at SS, 202.6 ps at TT and 175.6 ps at FF (run signoff-05).
 
 ``hclk`` enters on M5 near the northeast corner and clocks only the 266 flops
 of the register file's ``hclk`` side, which form scan chain 15. The same check
-measures its tree without a limit, and run flow-08 does not record the
-figure.
+measures its tree without a limit: on the design of run flow-18 its latest
+arrival is 163.6 ps with 29.7 ps of skew at SS, and 105.1 ps with 21.1 ps at FF
+(run signoff-05).
 
 Port budgets
 ------------
@@ -425,11 +426,9 @@ kit has one set of extraction rules.
 Open items
 ----------
 
-These items of the pending list bear on integration:
+The whole sign-off run on the routed database of run flow-18 (run
+signoff-05) passes every timing, electrical and physical check. These open
+items bear on integration:
 
-* The whole sign-off run on the routed database of run flow-16 (run
-  signoff-03) passes every check but ``electrical``: one net of 125 loads in
-  the dispatcher reads 0.332 ns of slew at FF against 0.32 ns. It is internal
-  to the block and does not change the views.
 * The reset assertion path to ``csv_tvalid`` and ``col_tready`` is untimed
   (see the reset section).

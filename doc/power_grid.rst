@@ -122,6 +122,12 @@ an M6 pitch and 22 of about 169 in an M7 pitch.
      - 13.6%
      - 25%
      - PASS
+   * - flow-18
+     - routed and filled (in run signoff-05)
+     - 15.6%
+     - 13.6%
+     - 25%
+     - PASS
    * - physical-checks-01
      - placed copy with a second strap half a pitch from each
      - 31.3%
@@ -149,10 +155,11 @@ instance (``macro_mw``), and the drop is then computed on each supply net with
 the net fed at its block pins, which are the M7 straps. Sign-off uses its
 typical corner for power, at which 3% of the 0.70 V supply is 21 mV.
 
-Sign-off's drop on the routed design of run flow-16 (run signoff-03) is
-2.014% on VDD (14.1 mV) and 1.897% on VSS (13.3 mV), both worst at the null
-store macro, on the workload's 98.68 mW. Run signoff-02 read 2.01% and 1.89%
-on the routed design of run flow-10, with the same grid. Both are within the limit. (In run
+Sign-off's drop on the routed design of run flow-18 (run signoff-05) is
+2.012% on VDD (14.1 mV) and 1.894% on VSS (13.3 mV), both worst at the null
+store macro, on the workload's 98.78 mW. Runs signoff-02 and signoff-03 read
+2.01% and 1.89%, and 2.014% and 1.897%, on the routed designs of runs flow-10
+and flow-16, with the same grid. Both are within the limit. (In run
 signoff-01 the power run had stopped on a name clash between output registers
 and their port bits, which the flops' ``_q`` names removed.)
 
@@ -206,6 +213,20 @@ estimate, and it is over the limit on both rails:
      - workload, 5 mW and 3 mW per memory
      - 2.014%
      - 1.897%
+     - 3%
+   * - flow-18
+     - flow report stage, estimate
+     - SS, 0.63 V
+     - timer default, Liberty views
+     - 7.96%
+     - 7.74%
+     - 3%
+   * - signoff-05
+     - sign-off power and drop, on flow-18
+     - TT
+     - workload, 5 mW and 3 mW per memory
+     - 2.012%
+     - 1.894%
      - 3%
 
 Note that sign-off holds the M7 straps at the supply over their whole

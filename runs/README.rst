@@ -232,13 +232,38 @@ reports, and each record gives the commit that it ran on.
      - 
      - 0
      - 13,152
+   * - ``flow-18-fanout-bound`` (fan-out bound 32, slew margin 20%; clean clone of d259bf9)
+     - routed GDS, 0 routing violations, 87,561 cells
+     - +29.1 (sign-off, signoff-05)
+     - 0
+     - +8.7 (sign-off, signoff-05)
+     - 0
+     - 0
+     - 13,211
+   * - ``signoff-05`` (whole run with --record on flow-18)
+     - SIGNOFF FAIL: only the stale electrical row; every slew item passes
+     - +29.1
+     - 0
+     - +8.7
+     - 
+     - 0
+     - 13,211
+   * - ``release-01`` (--release on flow-18, commit 48245b7)
+     - SIGNOFF PASS, 30 checks; release 1.0
+     - +29.1
+     - 0
+     - +8.7
+     - 
+     - 0
+     - 13,211
 
 Slack is for ``core_clk`` at the slow corner with ideal clocks, 30 ps of
 uncertainty and 5% derates, unless the row says otherwise. Hold is at the
 fast corner. ``rfmt_place.png`` is the layout
 of run ``flow-03`` and ``rfmt_final.png`` the routed layout of run ``flow-08``.
 ``rfmt_units.png``, ``rfmt_clock.png``, ``rfmt_power.png`` and
-``rfmt_congestion.png`` are of run ``flow-16`` (``make pictures``); the
-pictures of run ``flow-10`` that its record names are replaced by them.
+``rfmt_congestion.png`` are of run ``flow-18`` (``make pictures``); the
+pictures of runs ``flow-10`` and ``flow-16`` that their records name are
+replaced by them.
 ``signoff.csv`` is written by ``signoff run signoff/rfmt.toml --record``
-(run ``signoff-03``) and read by the ``record`` check of later runs.
+(run ``signoff-05``) and read by the ``record`` check of later runs.

@@ -5,8 +5,8 @@ Sign-off run 05: whole run with --record on the routed database of run flow-18
 run flow-18, after ``make views`` and with the views of that database
 committed (commit 09cdd3b, flow inputs of commit d259bf9), with the locked
 limits beside the clone so that ``lock`` compared them. The stages were up to
-date; only the GDS merge and the final picture were run again. The command
-took 1,707 s. Verdict::
+date; only the GDS merge and the final picture were run again. The sign-off
+command took 1,707 s and the whole target 2,488 s. Verdict::
 
    SIGNOFF FAIL rfmt (not signed off): 28 passed; failed: electrical;
    not applicable: frozen, antenna, levels, faults, record
@@ -41,3 +41,20 @@ Passed, with the report's figures:
   corners, exceptions, constrained, sdc.
 * Cells: 87,561 placed, cell area 13,211 um2, 15,194 registers, utilisation
   50.3% of the core.
+
+The project's scripts in the same target, all PASS:
+
+* ``check-xprop`` on the RTL and the netlist; ``flow-check`` (floorplan and
+  scan targets) with 0 misses.
+* ``check-scan``: 16 chains, 15,192 scan flops, chains 0 to 14 of 994 to 996
+  flops and chain 15 (``hclk``) of 266, shifted through in 352 s.
+* ``check-clock-tree`` over all 14,940 ``core_clk`` sinks, memories included:
+  SS latest 304.7 ps, earliest 245.8 ps, skew 58.9 ps; FF 217.5 ps,
+  168.1 ps, 49.3 ps (limits 350 and 80 ps). ``hclk``: 163.6 ps and 29.7 ps at
+  SS, 105.1 ps and 21.1 ps at FF.
+* ``check-gds-layers``: 4,506,042 shapes on M1 to M7, none above.
+* ``check-shares``: M6 15.6% and M7 13.6% of tracks (at most 25%), SLVT 7.1%
+  (6,227 of 87,561 cells, at most 32%).
+* ``check-views`` at SS, TT and FF, 0 misses.
+
+The target ended with status 1, from the sign-off verdict alone.

@@ -1,0 +1,38 @@
+Release run 01: release 1.0 on commit 48245b7
+=============================================
+
+``signoff run signoff/rfmt.toml --release`` in the clone of run flow-18, at
+commit 48245b7 (clean working tree), with the locked limits beside the clone.
+The sequence from the clean checkout was:
+
+1. ``make final FLOW_CORES=14`` on a clean clone of commit d259bf9 (run
+   flow-18, 2 h 13 min).
+2. ``make -j6 views``; the rebuilt Liberty and SDC views were committed
+   (commit 09cdd3b; the abstract was unchanged).
+3. ``make signoff FLOW_CORES=14 SIGNOFF_ARGS=--record`` (run signoff-05,
+   2,488 s; the stages were up to date). It wrote ``runs/signoff.csv``, and
+   its only failing item was the electrical pending row, under which nothing
+   failed any more.
+4. ``runs/signoff.csv`` committed and the row removed (commit 48245b7).
+5. The release run, 1,709 s. Verdict::
+
+      SIGNOFF PASS rfmt: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``report.json`` gives ``release`` true and nothing left out. Every check that
+applies passed: lock 2 of 2, rebuilt 9 of 9, record 18 of 18 (the figures
+against ``runs/signoff.csv``), electrical 13 of 13, slack 39 of 39, clocks
+16 of 16, ir 2 of 2, rtl 6 of 6, gatesim 24 of 24, drc, lvs, routing,
+mutants, bench and the rest. Its figures equal those of run signoff-05: setup
++29.1 ps (func, SS), hold +8.7 ps (FF), 98.78 mW, 2.012% drop, 87,561 placed
+cells.
+
+Not applicable, with the command's reasons: ``frozen`` (the configuration
+freezes nothing), ``antenna`` (the kit has no antenna rules), ``levels`` (no
+macro is a hardened block), ``faults`` (no ``[[fault]]`` is listed).
+
+The project's own pending rows stay open and are not sign-off checks:
+``placed_cells`` (size against the plan's estimate), ``eco_route`` (the
+routed ECO, three attempts) and ``reset_partial_sample`` (design review R17).
+
+Release 1.0 is commit 48245b7. ``release/manifest.rst`` lists the hand-off
+files of this build with their SHA-256 at that commit.

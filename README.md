@@ -8,19 +8,19 @@ second AXI4-Stream to the host DMA. An AHB-Lite slave on the 400 MHz fabric
 clock holds the configuration and the counters. The block is one flat level,
 `rfmt`, on ASAP7 at 1.0 GHz with seven metal layers and nine SRAM macros.
 
-**Status: not signed off.** The block is rebuilt from a clean checkout and
-routed to a GDS with no routing violation (run `flow-16`, commit d76e8ac), and
-the whole `signoff run` in one call (run `signoff-03`, with `--record`) passes
-every check in both modes at SS, TT and FF except `electrical`: one net of 125
-loads in the dispatcher reads 0.332 ns of slew at FF against 0.32 ns. That miss
-stands in `signoff/pending`, so the verdict is SIGNOFF OPEN (run `signoff-04`
-on the same database), and there is no release yet. The figures below come
-from runs `flow-16` and `signoff-03` (configuration of commit bb3b5e8, views
-of commit 552060a).
+**Status: signed off, release 1.0 (commit 48245b7).** The block is rebuilt
+from a clean checkout and routed to a GDS with no routing violation (run
+`flow-18`, flow inputs of commit d259bf9). The whole `signoff run` with
+`--record` (run `signoff-05`, views of commit 09cdd3b) passed every check in
+both modes at SS, TT and FF; its one failing item was the pending row of the
+slew miss that the run closed, and the row is removed in commit 48245b7. On
+that commit the release run (run `release-01`) ends in SIGNOFF PASS. The
+figures below come from runs `flow-18` and `signoff-05`, equal in
+`release-01`.
 
 ![Placement by unit](runs/rfmt_units.png)
 
-The picture shows the routed design of run `flow-16` coloured by unit: banks
+The picture shows the routed design of run `flow-18` coloured by unit: banks
 A0 to A2 and heap 0 in the north band, B0 to B2 and heap 1 in the south band,
 the null store between them, the writer and dispatcher to the west, the two
 numeric lanes and the string lane in the middle and the packer to the east.
@@ -31,21 +31,21 @@ The clock tree, the grid and the routed wire density of the same run are in
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz, slack not negative in both modes at SS, TT, FF | setup +12.6 ps (func SS), +221.8 (TT), +277.5 (FF); hold +35.3 (SS), +17.8 (TT), +7.3 ps (FF); shift setup +817.9 ps | signoff-03 |
+| Core clock | 1.0 GHz, slack not negative in both modes at SS, TT, FF | setup +29.1 ps (func SS), +207.0 (TT), +265.9 (FF); hold +34.8 (SS), +20.3 (TT), +8.7 ps (FF); shift setup +816.1 ps | signoff-05 |
 | Conversions | every FP32 as `%.9g`, INT32, DATE exact | all 2^32 inputs of each, and DECIMAL boundaries, 0 mismatches | conversions-01 |
-| Throughput | a 12-column row every 12 / NUM_LANES cycles | `row_cycles` 5.998 with 2 lanes | signoff-03 (bench) |
-| Size | 83,627 synthesized cells (corrected from the plan's 52,000) | 83,627 synthesized, 86,421 routed standard cells (without taps and fill) with NUM_LANES = 2 | signoff-03, flow-16 (open) |
-| Outline | die 238.41 x 160.38 um (38,237 um2) | die 38,236 um2, core 36,532 um2, cells 13,152 um2 | signoff-03 |
-| Layers | signals on M2 to M7, nothing above M7 | 0 routing violations, DRC and LVS pass, 4,464,791 shapes on M1 to M7 and none above | flow-16, signoff-03 |
-| Insertion delay, skew | at most 350 ps and 80 ps | slow 318.0 ps, 61.3 ps; fast 227.4 ps, 49.8 ps | signoff-03 (check-clock-tree) |
-| Clock-pin slew | at most 60 ps at TT | 34.4 ps | signoff-03 |
-| Slew | at most 0.32 ns | 0.3149 ns at SS and TT; **0.3319 ns at FF on 46 loads of one net (open)** | signoff-03 |
-| Grid straps | at most 25% of M6 and M7 tracks | M6 15.6%, M7 13.6% | signoff-03 (check-shares) |
-| Vt mix | SLVT at most 32% of cells | 7.2% (6,206 of 86,421) | signoff-03 (check-shares) |
-| Scan | 16 chains, chain 15 on `hclk`, shift simulation | 16 chains, 15,192 scan flops, shift check PASS | signoff-03 (check-scan) |
-| Power | on the bench workload | 98.68 mW at TT (memories at their assumed 5 and 3 mW) | signoff-03 |
-| Static IR drop | at most 3% per rail | VDD 2.014% (14.1 mV), VSS 1.897%, at the null store; the flow's own vectorless analysis at SS reads 7.44% and 7.17% | signoff-03, flow-16 |
-| Mutants | 85% of 30, 70% of 20 control | 30 of 30, 19 of 20 | bench-02; mutants pass in signoff-03 |
+| Throughput | a 12-column row every 12 / NUM_LANES cycles | `row_cycles` 5.998 with 2 lanes | signoff-05 (bench) |
+| Size | 83,627 synthesized cells (corrected from the plan's 52,000) | 83,627 synthesized, 87,561 routed standard cells (without taps and fill) with NUM_LANES = 2 | signoff-05, flow-18 (open) |
+| Outline | die 238.41 x 160.38 um (38,237 um2) | die 38,236 um2, core 36,532 um2, cells 13,211 um2 | signoff-05 |
+| Layers | signals on M2 to M7, nothing above M7 | 0 routing violations, DRC and LVS pass, 4,506,042 shapes on M1 to M7 and none above | flow-18, signoff-05 |
+| Insertion delay, skew | at most 350 ps and 80 ps | slow 304.7 ps, 58.9 ps; fast 217.5 ps, 49.3 ps | signoff-05 (check-clock-tree) |
+| Clock-pin slew | at most 60 ps at TT | 36.8 ps | signoff-05 |
+| Slew | at most 0.32 ns | 0.2643 ns at SS, 0.2192 at TT, 0.2258 at FF | signoff-05 |
+| Grid straps | at most 25% of M6 and M7 tracks | M6 15.6%, M7 13.6% | signoff-05 (check-shares) |
+| Vt mix | SLVT at most 32% of cells | 7.1% (6,227 of 87,561) | signoff-05 (check-shares) |
+| Scan | 16 chains, chain 15 on `hclk`, shift simulation | 16 chains, 15,192 scan flops, shift check PASS | signoff-05 (check-scan) |
+| Power | on the bench workload | 98.78 mW at TT (memories at their assumed 5 and 3 mW) | signoff-05 |
+| Static IR drop | at most 3% per rail | VDD 2.012% (14.1 mV), VSS 1.894%, at the null store; the flow's own vectorless analysis at SS reads 7.96% and 7.74% | signoff-05, flow-18 |
+| Mutants | 85% of 30, 70% of 20 control | 30 of 30, 19 of 20 | bench-02; mutants pass in signoff-05 |
 
 ## Running
 
@@ -72,8 +72,8 @@ database.
 | `make check-conversions` | every FP32, INT32 and DATE input and DECIMAL boundaries through the numeric lane against C (outside CI, 95 minutes on 12 workers) |
 | `make kit` | derives and checks the seven-metal platform |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages, to the routed GDS |
-| `make signoff` | rebuilds every stage and the views, runs `signoff run` whole (`SIGNOFF_ARGS=--record` or `--release` are passed on) and the project's scripts; run flow-16 built on 14 threads (`FLOW_CORES=14`) |
-| `make eco` | routed ECO for slew, setup and hold (not yet routing clean on this block, runs flow-09, flow-13 and flow-17; not part of `make signoff`) |
+| `make signoff` | rebuilds every stage and the views, runs `signoff run` whole (`SIGNOFF_ARGS=--record` or `--release` are passed on) and the project's scripts; run flow-18 built on 14 threads (`FLOW_CORES=14`) in 2 h 13 min |
+| `make eco` | routed ECO for slew, setup and hold (not routing clean on this block in runs flow-09, flow-13 and flow-17; not part of `make signoff`, and not needed by run flow-18) |
 | `make views` | hand-off views of the routed block under `build/views`: netlists, SPEF per corner, SDC per mode, abstract LEF, Liberty at SS, TT and FF |
 | `make check-views` | loads the abstract and the timing models in a small parent and times it at each corner (`check-views-bad` shows it failing on a damaged model) |
 | `make manifest MANIFEST_RUN=...` | writes `release/manifest.rst`: each hand-off file with its size and SHA-256 |
@@ -87,9 +87,9 @@ database.
 The routed database, GDS, netlists and parasitics are rebuilt by `make
 signoff` and `make views` and are not kept in the repository. The views that a parent reads (abstract LEF,
 Liberty at SS, TT and FF, SDC for both modes and the boundary SDC per corner)
-are committed under `views/`, built from the flow-16 database, and sign-off's
+are committed under `views/`, built from the flow-18 database, and sign-off's
 `rebuilt` check compares them with a fresh `make views` (9 of 9 in run
-signoff-03). The netlists and the SPEF per corner are rebuilt by `make views`
+signoff-05). The netlists and the SPEF per corner are rebuilt by `make views`
 and listed with their SHA-256 by `make manifest` in `release/manifest.rst`.
 Integration is described in `doc/integration.rst` and the grid in
 `doc/power_grid.rst`.
@@ -113,51 +113,60 @@ Integration is described in `doc/integration.rst` and the grid in
 
 ## Closed and open
 
-Closed in runs flow-16 and signoff-03 (whole run, one call): setup and hold in
-both modes at every corner; the `rtl` check (the last register,
-`u_writer.col_tready`, was unpaired because synthesis recoded the writer
-parser's state register; synthesis now runs without FSM recoding, run
-`rtl-01`); clock insertion, skew and clock-pin slew (clock tree attempt 4: an
-own trunk and H-tree to 16 taps with the clock gates cloned at the taps);
-capacitance; gate-level simulation from random starts; equivalence,
-crossings, structure, parasitics, placement, macros, grid, routing, DRC and
-LVS; power and static drop; the committed views (`rebuilt`); the record
-(`runs/signoff.csv`, written by run signoff-03); the scan shift, grid share,
-SLVT share, GDS layer and hand-off view checks. The scan restitch after the
-tree cut the hold buffers from 11,294 to 4,270 after the tree and from 1,949
-to 293 after global route.
+Closed in runs flow-18 and signoff-05 (whole run, one call): setup and hold in
+both modes at every corner; slew and capacitance (the one slew miss of run
+signoff-03, a buffer into 125 dispatcher inputs, is gone since the flow bounds
+fan-out at 32 and repairs with a 20% slew margin: worst 0.264 ns at SS); the
+`rtl` check (run `rtl-01`: synthesis without FSM recoding); clock insertion,
+skew and clock-pin slew (clock tree attempt 4: an own trunk and H-tree to 16
+taps with the clock gates cloned at the taps); gate-level simulation from
+random starts; equivalence, crossings, structure, parasitics, placement,
+macros, grid, routing, DRC and LVS; power and static drop; the committed views
+(`rebuilt`); the record (`runs/signoff.csv`, written by run signoff-05); the
+lock; the scan shift, grid share, SLVT share, GDS layer and hand-off view
+checks. The flow's timing now omits the reset-bypass path from `core_rst_n`
+to the stream handshakes, which neither sign-off mode has.
 
 Open (`signoff/pending`, run records in `runs/`):
 
-- `electrical`: 46 gate inputs at 0.3319 ns of slew at FF (0.32 allowed), all
-  loads of one net in the dispatcher (a BUFx10 into 125 inputs; 0.3149 ns at
-  SS). The flow judged it after global route on estimated parasitics. The
-  routed ECO that splits it did not route clean (run flow-17). The fix at the
-  cause, a fan-out bound in the flow, needs a rebuild. No release until this
-  passes.
 - The routed ECO (`make eco`) stops on pins without access point (DRT-1231)
   far from the change and, after retries, leaves shorts (runs flow-09,
-  flow-13, flow-17); it is not part of `make signoff`.
-- Size: 86,421 routed standard cells against the plan's 52,000 (row
+  flow-13, flow-17: three attempts); it is not part of `make signoff`. Run
+  flow-18 leaves it nothing to fix.
+- Size: 87,561 routed standard cells against the plan's 52,000 (row
   `placed_cells`); with NUM_LANES = 2, the smallest count accepted, one numeric
   lane costs about 26,000 cells.
-- The flow's own vectorless drop estimate at SS reads 7.4% and 7.2%, while
+- The flow's own vectorless drop estimate at SS reads 8.0% and 7.7%, while
   sign-off's drop on the workload is 2.0% and 1.9%. Run flow-15 found where it
   builds up and a grid that reads 1.97% on that estimate; it is not adopted.
-- Release 1.0 is not made: the release run needs nothing open.
-- A second build from a clean checkout gave the same SHA-256 as run flow-16
-  for the synthesized netlist and the databases through detailed placement;
-  it was stopped in detailed routing, so the sums of the routed database, GDS
-  and views in `release/manifest.rst` are not yet shown to repeat (run
-  signoff-04).
-- One mutant survives (a parser band bit, shown equivalent in
-  `tb/README.rst`); the bars pass.
 - A partly sampled `hresetn` (design review R17) rests on the structure of
   the crossing, not on a test.
+- One mutant survives (a parser band bit, shown equivalent in
+  `tb/README.rst`); the bars pass.
 - The reset assertion path from `core_rst_n` to `csv_tvalid` and
   `col_tready` runs through clear arcs, which static timing does not
   propagate, so it is untimed (see `doc/integration.rst`).
-- The flow times a path from `core_rst_n` through the reset bypass to
-  `csv_tvalid` that neither sign-off mode has (it leaves `scan_mode` free), and
-  reads it at about -0.5 ns (run flow-16); a flow-only exception for it waits
-  for the next rebuild.
+- Repeat of the sums: a second build from a clean checkout has so far been
+  shown to give the same SHA-256 only through detailed placement (run
+  signoff-04, on the inputs of run flow-16). A second clean build of commit
+  d259bf9 on 14 threads, for a comparison with `release/manifest.rst`, is
+  recorded in run `release-01` when it ends.
+
+## Release 1.0
+
+Release 1.0 is commit 48245b7 (tag `v1.0`). On it, `signoff run
+signoff/rfmt.toml --release` ends in **SIGNOFF PASS** (30 checks pass; frozen,
+antenna, levels and faults are not applicable), in 1,709 s, after `make
+signoff` from a clean checkout (run `release-01`).
+
+Release notes:
+
+- The block as specified: column batches to CSV with two numeric lanes and
+  one string lane, AHB-Lite registers, 16 scan chains, nine memories, on
+  ASAP7 with seven metals at 1.0 GHz.
+- Routed database and GDS rebuilt by `make signoff`; the views (abstract,
+  Liberty at SS, TT and FF, mode and boundary SDC) committed under `views/`;
+  `release/manifest.rst` gives every hand-off file's size and SHA-256.
+- Integration notes in `doc/integration.rst`, the grid and its drop in
+  `doc/power_grid.rst`, the seven-metal kit scripts in `kit/`.
+- Known limits: the open items above.
