@@ -276,7 +276,11 @@ two outputs is not timed: static timing does not propagate through clear
 arcs, so a ``set_max_delay`` on it matches no path. It is two gates and the
 wire across the die. The release cannot change either output, because the
 registers that the synchronizer gates are held in reset for two more edges,
-so that path is a false path.
+so that path is a false path. The implementation constraints, which leave
+``scan_mode`` free, declare the path from ``core_rst_n`` to the two outputs
+false as well: besides the clear arc, it runs there only through the reset
+bypass that ``scan_mode`` selects, and in test the ``shift`` mode holds
+``core_rst_n`` high (run flow-18).
 
 The ``hclk`` domain uses ``hresetn`` directly as its synchronous reset. A
 transfer in the first cycle after release is therefore taken.

@@ -36,3 +36,24 @@ routed ECO, three attempts) and ``reset_partial_sample`` (design review R17).
 
 Release 1.0 is commit 48245b7. ``release/manifest.rst`` lists the hand-off
 files of this build with their SHA-256 at that commit.
+
+Second build for the sums
+-------------------------
+
+A second clean clone of commit d259bf9 ran ``make final FLOW_CORES=14`` at
+lower priority beside the sign-off and release runs. Its synthesized netlist
+and its databases after synthesis, floorplan, global placement, resizing,
+detailed placement, the clock tree and global route (``1_2_yosys.v``,
+``1_synth.odb``, ``2_floorplan.odb``, ``3_3_place_gp.odb``,
+``3_4_place_resized.odb``, ``3_place.odb``, ``4_cts.odb``, ``5_1_grt.odb``)
+have the same SHA-256 as run flow-18's.
+The routed database, GDS and views were still being built when this record
+was written.
+
+CI rehearsal
+------------
+
+``HOME= bash .ci/run`` on a clean clone of commit 70a67cd (the release record
+before this section), at low priority beside the second build: 6 steps
+passed, 0 failed (install, model, signoff-function, xprop, flow 1,370 s,
+signoff-early).

@@ -146,11 +146,10 @@ Open (`signoff/pending`, run records in `runs/`):
 - The reset assertion path from `core_rst_n` to `csv_tvalid` and
   `col_tready` runs through clear arcs, which static timing does not
   propagate, so it is untimed (see `doc/integration.rst`).
-- Repeat of the sums: a second build from a clean checkout has so far been
-  shown to give the same SHA-256 only through detailed placement (run
-  signoff-04, on the inputs of run flow-16). A second clean build of commit
-  d259bf9 on 14 threads, for a comparison with `release/manifest.rst`, is
-  recorded in run `release-01` when it ends.
+- Repeat of the sums: a second clean build of commit d259bf9 on 14 threads
+  gave the same SHA-256 as run flow-18 for the netlist and every database
+  through global route (run `release-01`); the routed database, GDS and views
+  of `release/manifest.rst` are not yet shown to repeat.
 
 ## Release 1.0
 
