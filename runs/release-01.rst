@@ -46,9 +46,27 @@ and its databases after synthesis, floorplan, global placement, resizing,
 detailed placement, the clock tree and global route (``1_2_yosys.v``,
 ``1_synth.odb``, ``2_floorplan.odb``, ``3_3_place_gp.odb``,
 ``3_4_place_resized.odb``, ``3_place.odb``, ``4_cts.odb``, ``5_1_grt.odb``)
-have the same SHA-256 as run flow-18's.
-The routed database, GDS and views were still being built when this record
-was written.
+have the same SHA-256 as run flow-18's, and so do the routed databases
+(``5_route.odb``, ``6_final.odb``) and the final netlist ``6_final.v``. The run
+took 3 h 12 min at low priority.
+
+``make -j6 views`` and ``make manifest`` in the second clone, compared with
+``release/manifest.rst`` (16 files): 10 files have the same SHA-256 (the
+database, both netlists, the three boundary SDC files, the abstract and the
+three Liberty models). 6 do not, and none differs in content:
+
+* ``6_final.gds``: 942 bytes differ, all in the date fields of the library
+  and structure headers (BGNLIB, BGNSTR); with those fields zeroed the two
+  files are equal (a short Python reader of the GDS records, run by hand).
+* the three SPEF files: only the ``*DATE`` line differs.
+* ``rfmt_func.sdc`` and ``rfmt_shift.sdc``: the same lines, with the two
+  ``set_timing_derate`` lines of the 256x64 memory written in another place
+  (4 lines moved); the writer's order of library cells is not fixed.
+
+So the sums of the manifest repeat for 10 of the 16 hand-off files; the other
+6 repeat in content only. Making them repeat byte for byte needs the GDS
+written without dates, the SPEF date fixed and the derate lines sorted, which
+this release does not do.
 
 CI rehearsal
 ------------

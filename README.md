@@ -147,9 +147,11 @@ Open (`signoff/pending`, run records in `runs/`):
   `col_tready` runs through clear arcs, which static timing does not
   propagate, so it is untimed (see `doc/integration.rst`).
 - Repeat of the sums: a second clean build of commit d259bf9 on 14 threads
-  gave the same SHA-256 as run flow-18 for the netlist and every database
-  through global route (run `release-01`); the routed database, GDS and views
-  of `release/manifest.rst` are not yet shown to repeat.
+  gave the same SHA-256 as run flow-18 for every database through the routed
+  `6_final.odb` and for 10 of the 16 files in `release/manifest.rst` (run
+  `release-01`). The GDS differs only in its header dates, the three SPEF
+  files only in their `*DATE` line, and the two mode SDC files only in the
+  order of two derate lines, so those 6 sums do not repeat byte for byte.
 
 ## Release 1.0
 
