@@ -68,8 +68,11 @@ cts: place-db
 route: cts
 	$(ORFS) route
 
+# The flow's stream-out dates the GDS headers. Clear the dates of the final layout, so that two
+# builds of the same database give the same file.
 final: route
 	$(ORFS) finish
+	$(PYTHON) flow/rfmt_gds_dates.py $(FLOW_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory final-image
 
 # Continuous integration, through global placement. It runs as its own variant without

@@ -8,11 +8,11 @@ PHYSICAL_TIMEOUT ?= 1800
 OPENROAD_BATCH := timeout $(PHYSICAL_TIMEOUT) openroad -no_init -no_splash -exit
 
 .PHONY: check-physical check-clock-tree check-gds-layers check-shares check-spef-ports check-spef-ports-bad \
-	check-physical-bad check-clock-tree-bad check-gds-layers-bad check-shares-bad
+	check-physical-bad check-clock-tree-bad check-gds-layers-bad check-gds-dates-bad check-shares-bad
 
 check-physical: check-clock-tree check-gds-layers check-shares
 
-check-physical-bad: check-clock-tree-bad check-gds-layers-bad check-shares-bad
+check-physical-bad: check-clock-tree-bad check-gds-layers-bad check-gds-dates-bad check-shares-bad
 
 # Liberty files of one corner, as the flow reads them
 corner_libs = $(shell $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile \
@@ -76,6 +76,29 @@ check-gds-layers-bad:
 	  echo "check-gds-layers-bad: FAIL, the empty layout passed"; exit 1; \
 	fi
 	@echo "check-gds-layers-bad: PASS, the M8 rectangle and the empty layout failed"
+
+# The GDS date step on small layouts: two writes of one layout, two seconds apart, differ before
+# the step and are equal after it; the step stops on a file cut short and on one with bytes after its end
+check-gds-dates-bad:
+	@mkdir -p $(PHYSICAL_DIR)/bad
+	$(KLAYOUT_PYTHON) tests/flow/make_sample_gds.py $(PHYSICAL_DIR)/bad/dates.gds
+	sleep 2
+	$(KLAYOUT_PYTHON) tests/flow/make_sample_gds.py $(PHYSICAL_DIR)/bad/dates_again.gds
+	@if cmp -s $(PHYSICAL_DIR)/bad/dates.gds $(PHYSICAL_DIR)/bad/dates_again.gds; then \
+	  echo "check-gds-dates-bad: FAIL, two writes two seconds apart carry the same dates"; exit 1; \
+	fi
+	$(PYTHON) flow/rfmt_gds_dates.py $(PHYSICAL_DIR)/bad/dates.gds
+	$(PYTHON) flow/rfmt_gds_dates.py $(PHYSICAL_DIR)/bad/dates_again.gds
+	cmp $(PHYSICAL_DIR)/bad/dates.gds $(PHYSICAL_DIR)/bad/dates_again.gds
+	head -c -8 $(PHYSICAL_DIR)/bad/dates.gds > $(PHYSICAL_DIR)/bad/dates_short.gds
+	@if $(PYTHON) flow/rfmt_gds_dates.py $(PHYSICAL_DIR)/bad/dates_short.gds; then \
+	  echo "check-gds-dates-bad: FAIL, the file cut short passed"; exit 1; \
+	fi
+	{ cat $(PHYSICAL_DIR)/bad/dates.gds; printf 'tail'; } > $(PHYSICAL_DIR)/bad/dates_tail.gds
+	@if $(PYTHON) flow/rfmt_gds_dates.py $(PHYSICAL_DIR)/bad/dates_tail.gds; then \
+	  echo "check-gds-dates-bad: FAIL, the file with bytes after ENDLIB passed"; exit 1; \
+	fi
+	@echo "check-gds-dates-bad: PASS, two dated writes of one layout are equal after the step, and the step stopped on both damaged files"
 
 # Grid track and SLVT shares
 ODB ?= $(PHYSICAL_RESULTS)/6_final.odb

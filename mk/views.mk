@@ -32,7 +32,7 @@ VIEWS_ENV = RFMT_VIEWS_ODB=$(VIEWS_ODB) \
 	RFMT_VIEWS_SPEF_TT=$(VIEWS_DIR)/spef/rfmt_TT.spef \
 	RFMT_VIEWS_SPEF_FF=$(VIEWS_DIR)/spef/rfmt_FF.spef
 
-.PHONY: views views-netlist views-spef views-sdc views-lef views-lib check-views check-views-bad manifest
+.PHONY: views views-netlist views-spef views-sdc views-lef views-lib check-views check-views-bad manifest compare-manifests
 
 views: $(VIEWS_NETLIST) $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_LEF) $(VIEWS_LIB) $(VIEWS_BOUNDARY_SDC)
 	@echo "views: $(VIEWS_DIR) from $(VIEWS_ODB)"
@@ -152,3 +152,9 @@ MANIFEST_FILES = "database=$(VIEWS_ODB)" "layout=$(VIEWS_GDS)" \
 	$(foreach corner,$(VIEWS_CORNERS),"timing model $(corner)=$(VIEWS_DIR)/lib/rfmt_$(corner).lib")
 manifest:
 	$(PYTHON) release/make_manifest.py --run "$(MANIFEST_RUN)" --out $(MANIFEST_OUT) $(MANIFEST_FILES)
+
+# Compare the hand-off files of two manifests, for example of two builds of one commit
+MANIFEST_FIRST ?= release/manifest.rst
+MANIFEST_SECOND ?=
+compare-manifests:
+	$(PYTHON) release/compare_manifests.py $(MANIFEST_FIRST) $(MANIFEST_SECOND)
