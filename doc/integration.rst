@@ -300,7 +300,8 @@ Layers and blockages
 --------------------
 
 The block uses M1 to M7 and nothing above M7. The GDS layer check of run
-flow-08 found 4,610,774 shapes on M1 to M7 and none above.
+signoff-05, on the layout of run flow-18, found 4,506,042 shapes on M1 to M7
+and none above.
 
 .. list-table::
    :header-rows: 1
@@ -422,6 +423,12 @@ for each corner, SDC for each mode, abstract LEF and Liberty models at SS, TT
 and FF) are built by the targets of the hand-off views listed in the README.
 The SPEF of the slow and the fast corner rest on the same RC, because the
 kit has one set of extraction rules.
+
+The files carry no date of their build: the GDS has zeros in the date fields
+of its library and structure headers, each SPEF has ``*DATE "not recorded"``,
+and the memories' derate lines in the mode SDC are sorted. A rebuild of the
+same database therefore gives the same bytes, and you can check each file
+against its SHA-256 in the release manifest (``release/manifest.rst``).
 
 Open items
 ----------
