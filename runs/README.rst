@@ -256,6 +256,30 @@ reports, and each record gives the commit that it ran on.
      - 
      - 0
      - 13,211
+   * - ``flow-19`` (clean clone of 3ac66f6: GDS and SPEF without dates, sorted derates)
+     - routed GDS, 0 routing violations; layout, netlist and GDS equal to flow-18's
+     - +29.1 (sign-off, signoff-06)
+     - 0
+     - +8.7 (sign-off, signoff-06)
+     - 0
+     - 0
+     - 13,211
+   * - ``signoff-06`` (whole run with --record on flow-19, commit 4a1e71c)
+     - SIGNOFF PASS, 29 checks; record unchanged
+     - +29.1
+     - 0
+     - +8.7
+     - 
+     - 0
+     - 13,211
+   * - ``release-02`` (--release on flow-19, commit 4a1e71c)
+     - SIGNOFF PASS, 30 checks; release 1.1
+     - +29.1
+     - 0
+     - +8.7
+     - 
+     - 0
+     - 13,211
 
 Slack is for ``core_clk`` at the slow corner with ideal clocks, 30 ps of
 uncertainty and 5% derates, unless the row says otherwise. Hold is at the

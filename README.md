@@ -8,15 +8,16 @@ second AXI4-Stream to the host DMA. An AHB-Lite slave on the 400 MHz fabric
 clock holds the configuration and the counters. The block is one flat level,
 `rfmt`, on ASAP7 at 1.0 GHz with seven metal layers and nine SRAM macros.
 
-**Status: signed off, release 1.0 (commit 48245b7).** The block is rebuilt
+**Status: signed off, release 1.1 (commit 4a1e71c).** The block is rebuilt
 from a clean checkout and routed to a GDS with no routing violation (run
-`flow-18`, flow inputs of commit d259bf9). The whole `signoff run` with
-`--record` (run `signoff-05`, views of commit 09cdd3b) passed every check in
-both modes at SS, TT and FF; its one failing item was the pending row of the
-slew miss that the run closed, and the row is removed in commit 48245b7. On
-that commit the release run (run `release-01`) ends in SIGNOFF PASS. The
-figures below come from runs `flow-18` and `signoff-05`, equal in
-`release-01`.
+`flow-19`, clean clone of commit 3ac66f6, fast-forwarded to 4a1e71c for the
+views). Its layout, netlist and GDS are byte for byte those of run
+`flow-18` (release 1.0, commit 48245b7). The whole `signoff run` with
+`--record` on it (run `signoff-06`) passed every check in both modes at SS,
+TT and FF and wrote the same record as run `signoff-05`; on commit 4a1e71c
+the release run (run `release-02`) ends in **SIGNOFF PASS** (30 checks pass; frozen, antenna, levels and faults are not applicable), in 1,422 s. The figures below
+come from runs `flow-18` and `signoff-05` and are equal in runs `flow-19`,
+`signoff-06` and `release-02`.
 
 ![Placement by unit](runs/rfmt_units.png)
 
@@ -77,9 +78,11 @@ database.
 | `make views` | hand-off views of the routed block under `build/views`: netlists, SPEF per corner, SDC per mode, abstract LEF, Liberty at SS, TT and FF |
 | `make check-views` | loads the abstract and the timing models in a small parent and times it at each corner (`check-views-bad` shows it failing on a damaged model) |
 | `make manifest MANIFEST_RUN=...` | writes `release/manifest.rst`: each hand-off file with its size and SHA-256 |
+| `make compare-manifests MANIFEST_SECOND=...` | compares two manifests item by item, for example of two builds of one commit |
 | `make pictures PICTURE_RUN=...` | placement by unit, clock tree, grid and routed wire density as PNG |
 | `make check-scan` | shift simulation through every chain of the final netlist (`check-scan-bad` shows it failing on a broken chain) |
 | `make check-clock-tree`, `make check-gds-layers`, `make check-shares`, `make check-spef-ports` | the project's physical checks; each has a `-bad` target that shows it failing |
+| `make check-gds-dates-bad` | shows that the GDS date step makes two dated writes of one layout equal and stops on a damaged file |
 | `make flow-ci` | the flow through global placement with its checks |
 
 ## Hand-off
@@ -87,10 +90,13 @@ database.
 The routed database, GDS, netlists and parasitics are rebuilt by `make
 signoff` and `make views` and are not kept in the repository. The views that a parent reads (abstract LEF,
 Liberty at SS, TT and FF, SDC for both modes and the boundary SDC per corner)
-are committed under `views/`, built from the flow-18 database, and sign-off's
-`rebuilt` check compares them with a fresh `make views` (9 of 9 in run
-signoff-05). The netlists and the SPEF per corner are rebuilt by `make views`
-and listed with their SHA-256 by `make manifest` in `release/manifest.rst`.
+are committed under `views/`, built from the flow-18 database (the mode SDC
+rebuilt at commit 9ffb7a5 with sorted derate lines), and sign-off's
+`rebuilt` check compares them with a fresh `make views` (9 of 9 in runs
+signoff-06 and release-02). The netlists and the SPEF per corner are rebuilt
+by `make views` and listed with their SHA-256 by `make manifest` in
+`release/manifest.rst` (run flow-19, commit 4a1e71c). The GDS has zero header
+dates and each SPEF a fixed `*DATE`, so a rebuild gives the same bytes.
 Integration is described in `doc/integration.rst` and the grid in
 `doc/power_grid.rst`.
 
@@ -146,12 +152,35 @@ Open (`signoff/pending`, run records in `runs/`):
 - The reset assertion path from `core_rst_n` to `csv_tvalid` and
   `col_tready` runs through clear arcs, which static timing does not
   propagate, so it is untimed (see `doc/integration.rst`).
-- Repeat of the sums: a second clean build of commit d259bf9 on 14 threads
-  gave the same SHA-256 as run flow-18 for every database through the routed
-  `6_final.odb` and for 10 of the 16 files in `release/manifest.rst` (run
-  `release-01`). The GDS differs only in its header dates, the three SPEF
-  files only in their `*DATE` line, and the two mode SDC files only in the
-  order of two derate lines, so those 6 sums do not repeat byte for byte.
+- Repeat of the sums, 15 of 16: since commit 3ac66f6 the GDS dates are
+  cleared, the SPEF date fixed and the derate lines sorted. Run flow-19 and
+  the second clean build of release-01 then agree on 15 of the 16 files of
+  `release/manifest.rst` (`make compare-manifests`). The routed database
+  does not repeat: in run flow-19, 249 bytes of `6_final.odb` differ from
+  runs flow-18 and the second build, which agree with each other. The
+  difference first appears at global route, in how the stored pin-access
+  analysis groups a master's access points into patterns; every instance's
+  access points, the DEF, the netlist and the GDS are the same. The grouping
+  comes from the flow's multithreaded `pin_access` and is not in the
+  project's scripts.
+
+## Release 1.1
+
+Release 1.1 is commit 4a1e71c. On it, `signoff run signoff/rfmt.toml
+--release` ends in **SIGNOFF PASS** (30 checks pass; frozen, antenna, levels and faults are not applicable), in 1,422 s, after `make signoff` from a clean
+checkout (runs flow-19, signoff-06 and release-02).
+
+Release notes:
+
+- The same layout as release 1.0: the DEF, the netlist, the GDS content and
+  every sign-off figure are unchanged.
+- The hand-off files carry no build date: GDS header dates are zero, each
+  SPEF has `*DATE "not recorded"`, and the memories' derate lines in the mode
+  SDC (`views/rfmt_func.sdc`, `views/rfmt_shift.sdc`) are sorted. A second
+  build gives the same SHA-256 for 15 of the 16 files in
+  `release/manifest.rst`; the routed database differs in its stored
+  pin-access grouping (see the open items).
+- `make compare-manifests` compares the manifests of two builds.
 
 ## Release 1.0
 
@@ -167,7 +196,9 @@ Release notes:
   ASAP7 with seven metals at 1.0 GHz.
 - Routed database and GDS rebuilt by `make signoff`; the views (abstract,
   Liberty at SS, TT and FF, mode and boundary SDC) committed under `views/`;
-  `release/manifest.rst` gives every hand-off file's size and SHA-256.
+  `release/manifest.rst` as of commit 70a67cd gave every hand-off file's
+  size and SHA-256 (run flow-18); release 1.1 replaces it.
 - Integration notes in `doc/integration.rst`, the grid and its drop in
   `doc/power_grid.rst`, the seven-metal kit scripts in `kit/`.
-- Known limits: the open items above.
+- Known limits: the open items of that time; 6 of the 16 hand-off files
+  repeated in content only (header dates, SPEF date, derate order).
