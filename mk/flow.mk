@@ -69,10 +69,12 @@ route: cts
 	$(ORFS) route
 
 # The flow's stream-out dates the GDS headers. Clear the dates of the final layout, so that two
-# builds of the same database give the same file.
+# builds of the same database give the same file. The final database keeps no stored pin-access
+# analysis, whose grouping the threaded analysis does not repeat (flow/rfmt_odb_access.py).
 final: route
 	$(ORFS) finish
 	$(PYTHON) flow/rfmt_gds_dates.py $(FLOW_RESULTS)/6_final.gds
+	openroad -no_init -no_splash -exit -python flow/rfmt_odb_access.py $(FLOW_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory final-image
 
 # Continuous integration, through global placement. It runs as its own variant without

@@ -8,11 +8,13 @@ PHYSICAL_TIMEOUT ?= 1800
 OPENROAD_BATCH := timeout $(PHYSICAL_TIMEOUT) openroad -no_init -no_splash -exit
 
 .PHONY: check-physical check-clock-tree check-gds-layers check-shares check-spef-ports check-spef-ports-bad \
-	check-physical-bad check-clock-tree-bad check-gds-layers-bad check-gds-dates-bad check-shares-bad
+	check-physical-bad check-clock-tree-bad check-gds-layers-bad check-gds-dates-bad check-odb-access-bad \
+	check-shares-bad
 
 check-physical: check-clock-tree check-gds-layers check-shares
 
-check-physical-bad: check-clock-tree-bad check-gds-layers-bad check-gds-dates-bad check-shares-bad
+check-physical-bad: check-clock-tree-bad check-gds-layers-bad check-gds-dates-bad check-odb-access-bad \
+	check-shares-bad
 
 # Liberty files of one corner, as the flow reads them
 corner_libs = $(shell $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile \
@@ -99,6 +101,31 @@ check-gds-dates-bad:
 	  echo "check-gds-dates-bad: FAIL, the file with bytes after ENDLIB passed"; exit 1; \
 	fi
 	@echo "check-gds-dates-bad: PASS, two dated writes of one layout are equal after the step, and the step stopped on both damaged files"
+
+# The step that removes the stored pin-access analysis from the final database: two small
+# databases with the same access points in other groups and orders differ, and are equal after
+# the step; the step stops on a database cut short and leaves it as it was.
+ACCESS_LEF := build/kit/asap7_7m/lef
+ACCESS_SAMPLE = $(OPENROAD_BATCH) -python tests/flow/make_access_odb.py \
+	$(ACCESS_LEF)/asap7_tech_1x_201209.lef $(ACCESS_LEF)/asap7sc7p5t_28_L_1x_220121a.lef
+check-odb-access-bad: kit
+	@mkdir -p $(PHYSICAL_DIR)/bad
+	$(ACCESS_SAMPLE) forward $(PHYSICAL_DIR)/bad/access_forward.odb
+	$(ACCESS_SAMPLE) reverse $(PHYSICAL_DIR)/bad/access_reverse.odb
+	@if cmp -s $(PHYSICAL_DIR)/bad/access_forward.odb $(PHYSICAL_DIR)/bad/access_reverse.odb; then \
+	  echo "check-odb-access-bad: FAIL, the two orders gave the same database"; exit 1; \
+	fi
+	head -c 300000 $(PHYSICAL_DIR)/bad/access_forward.odb > $(PHYSICAL_DIR)/bad/access_short.odb
+	cp $(PHYSICAL_DIR)/bad/access_short.odb $(PHYSICAL_DIR)/bad/access_short_copy.odb
+	$(OPENROAD_BATCH) -python flow/rfmt_odb_access.py $(PHYSICAL_DIR)/bad/access_forward.odb
+	$(OPENROAD_BATCH) -python flow/rfmt_odb_access.py $(PHYSICAL_DIR)/bad/access_reverse.odb
+	cmp $(PHYSICAL_DIR)/bad/access_forward.odb $(PHYSICAL_DIR)/bad/access_reverse.odb
+	@if $(OPENROAD_BATCH) -python flow/rfmt_odb_access.py $(PHYSICAL_DIR)/bad/access_short.odb \
+	    > $(PHYSICAL_DIR)/bad/access_short.log 2>&1; then \
+	  echo "check-odb-access-bad: FAIL, the database cut short passed"; exit 1; \
+	fi
+	cmp $(PHYSICAL_DIR)/bad/access_short.odb $(PHYSICAL_DIR)/bad/access_short_copy.odb
+	@echo "check-odb-access-bad: PASS, two databases that differ in their access points' grouping are equal after the step, and the step stopped on the damaged file and left it as it was"
 
 # Grid track and SLVT shares
 ODB ?= $(PHYSICAL_RESULTS)/6_final.odb
