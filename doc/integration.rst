@@ -430,6 +430,15 @@ and the memories' derate lines in the mode SDC are sorted. A rebuild of the
 same database therefore gives the same bytes, and you can check each file
 against its SHA-256 in the release manifest (``release/manifest.rst``).
 
+The routed database ``6_final.odb`` keeps no pin-access analysis: ``make
+final`` removes every stored access point, of the cells' pins and of the
+block's pins, after the flow's last stage. The threaded analysis at global
+route does not repeat the order in which it groups a cell's access points,
+so a database that kept them would differ between two builds of one layout.
+Everything else in the database (placement, wires, vias, the grid) is
+kept. A tool that routes the block again (for an ECO, say) needs a
+pin-access analysis first; OpenROAD's ``pin_access`` command makes one.
+
 Open items
 ----------
 

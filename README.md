@@ -83,6 +83,7 @@ database.
 | `make check-scan` | shift simulation through every chain of the final netlist (`check-scan-bad` shows it failing on a broken chain) |
 | `make check-clock-tree`, `make check-gds-layers`, `make check-shares`, `make check-spef-ports` | the project's physical checks; each has a `-bad` target that shows it failing |
 | `make check-gds-dates-bad` | shows that the GDS date step makes two dated writes of one layout equal and stops on a damaged file |
+| `make check-odb-access-bad` | shows that the database step (no stored pin-access analysis) makes two databases that differ only in its grouping equal and stops on a damaged file |
 | `make flow-ci` | the flow through global placement with its checks |
 
 ## Hand-off
