@@ -1,20 +1,4 @@
-# Seram-RFMT: remove the stored pin-access analysis from a routed database, in place.
-#
-# The global-route stage runs the detailed router's pin-access analysis on several threads. It
-# stores, for each master's pin, the access points grouped by pin-access pattern, and for each
-# instance pin its preferred access points. The order of the access points within those groups
-# is not the same from one build to the next, while the points themselves, every instance's
-# pattern index and the routed layout are. The access points serve only the router, which
-# computes them anew when it runs again, so the database handed off keeps none.
-#
-# The script destroys every access point of the block (those of the masters' pins and those of
-# the block's own pins) in the order of their identifiers, so that the table that held them is
-# left in the same state whatever the order of the groups was. It then checks that no access
-# point is left, neither in the block nor on any instance pin or block pin, writes the database
-# to a temporary file and moves it over the input. It stops with an error, and leaves the input
-# as it was, on a database that it cannot read or on an access point that survives.
-#
-# Usage: openroad -no_init -no_splash -exit -python flow/rfmt_odb_access.py IN.odb [OUT.odb]
+# Seram-RFMT final database without stored pin access
 
 import os
 import sys
@@ -29,6 +13,10 @@ def fail(message):
     os._exit(1)
 
 
+# The threaded pin-access analysis at global route does not repeat the order in which it groups a
+# master's access points, so two builds of one layout would give different databases. Destroy every
+# access point in identifier order, which leaves the table in one state, and write the database in
+# place. Usage: openroad -no_init -no_splash -exit -python flow/rfmt_odb_access.py IN.odb [OUT.odb]
 def main():
     if len(sys.argv) not in (2, 3):
         fail("usage: rfmt_odb_access.py IN.odb [OUT.odb]")
@@ -46,12 +34,14 @@ def main():
         fail(f"{source}: holds no block")
     block = chip.getBlock()
 
+    # Destroy the points of the masters' pins and of the block pins
     points = sorted(block.getAccessPoints(), key=lambda point: point.getId())
     on_masters = sum(1 for point in points if point.getMPin() is not None)
     on_ports = sum(1 for point in points if point.getBPin() is not None)
     for point in points:
         odb.dbAccessPoint.destroy(point)
 
+    # Check that none is left
     left = len(block.getAccessPoints())
     left_iterms = sum(1 for iterm in block.getITerms() if iterm.getPrefAccessPoints())
     left_bpins = sum(1 for bterm in block.getBTerms() for bpin in bterm.getBPins()
@@ -60,6 +50,7 @@ def main():
         fail(f"{source}: {left} access points remain in the block, {left_iterms} instance pins "
              f"and {left_bpins} block pins still refer to one")
 
+    # Write through a temporary file
     temporary = target + ".access"
     odb.write_db(db, temporary)
     if not os.path.isfile(temporary) or os.path.getsize(temporary) == 0:

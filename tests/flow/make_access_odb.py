@@ -1,15 +1,4 @@
-# Seram-RFMT: a small database with stored access points, for the bad-input check of the step
-# that removes them (flow/rfmt_odb_access.py).
-#
-# It reads the seven-metal kit's technology and standard-cell LEF, places two instances of one
-# master and one block pin, and stores access points on the master's pins in two pin-access
-# patterns, on the instance pins as preferred points, and on the block pin. ORDER "forward" or
-# "reverse" sets the order in which the points are created and grouped: the two databases hold
-# the same points in other groups and with other identifiers, as two runs of the threaded
-# pin-access analysis can leave them.
-#
-# Usage: openroad -no_init -no_splash -exit -python tests/flow/make_access_odb.py \
-#            TECH.lef CELLS.lef forward|reverse OUT.odb
+# Seram-RFMT sample database with stored access points
 
 import os
 import sys
@@ -25,6 +14,10 @@ def fail(message):
     os._exit(1)
 
 
+# Two instances of one master and a block pin, with access points on both. ORDER sets the order
+# in which they are created and grouped, as two runs of the threaded analysis can differ.
+# Usage: openroad -no_init -no_splash -exit -python tests/flow/make_access_odb.py \
+#            TECH.lef CELLS.lef forward|reverse OUT.odb
 def main():
     if len(sys.argv) != 5 or sys.argv[3] not in ("forward", "reverse"):
         fail("usage: make_access_odb.py TECH.lef CELLS.lef forward|reverse OUT.odb")
