@@ -11,9 +11,8 @@ named below are those of the bench check in run signoff-01, which passed 16 of
 (R9, R12) are covered by the clock tree attempts of runs flow-06 and flow-12 and
 by the clock check on the routed designs of runs flow-10, flow-16 and flow-18,
 and R10 by run kit-check and the GDS layer check of runs flow-16 and flow-18
-(in runs signoff-03 and signoff-05). A row is
-closed when the test or run named for it passes. One row is open, R17, because
-no test can show its case.
+(in runs signoff-03 and signoff-05). The register file's unit benches ran
+in run bench-03. A row is closed when the test or run named for it passes.
 
 .. list-table::
    :header-rows: 1
@@ -113,8 +112,8 @@ no test can show its case.
        cover the other side's synchronizer and capture.
      - Bench run ``reset_min`` and the register file's unit bench, with each
        reset at its minimum length in every cycle of both transfers.
-       ``reset_min`` passed in run signoff-01. No run of the unit bench is
-       recorded.
+       ``reset_min`` passed in run signoff-01, and the unit bench in run
+       bench-03.
      - closed
    * - R9
      - A hand-built trunk to the lanes' centroid makes the longest clock path
@@ -205,8 +204,8 @@ no test can show its case.
        directly. Reads get
        one wait state, IDLE and BUSY none.
      - Bench run ``regs`` (every transfer kind, wait states and read data),
-       passed in run signoff-01, and the register file's unit bench, of
-       which no run is recorded.
+       passed in run signoff-01, and the register file's unit bench,
+       passed in run bench-03.
      - closed
    * - R16
      - A null string slot holding leftover data (offset and length 0xFFFF)
@@ -228,7 +227,10 @@ no test can show its case.
        request rises one cycle after its load, so the data stays stable
        through a partly sampled reset.
      - Bench run ``reset_min`` and the register file's unit bench cover the
-       whole-reset cases. A partly sampled reset cannot be shown in
-       zero-delay RTL simulation, so the case rests on the structure above
-       and stays on the pending list.
-     - open
+       whole-reset cases. The partial-reset bench
+       (``make check-regs-partial-reset``) deposits the reset on every subset
+       of the six ``hclk`` groups of the transfer, at each edge of a
+       transfer, for an early assertion and an early release, at 9 clock
+       phases: 14,976 cases with no mixed configuration (run bench-03).
+       Late-resolving synchronizer stages are not modelled.
+     - closed

@@ -280,6 +280,14 @@ reports, and each record gives the commit that it ran on.
      - 
      - 0
      - 13,211
+   * - ``bench-03-regs-units``
+     - register file unit benches, partly sampled hresetn (14,976 cases)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Slack is for ``core_clk`` at the slow corner with ideal clocks, 30 ps of
 uncertainty and 5% derates, unless the row says otherwise. Hold is at the

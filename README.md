@@ -62,7 +62,8 @@ The test command, which CI runs, is
 
 and `bash .ci/run` runs it together with the model tests, the four-state
 reset check, the flow through global placement with the project's floorplan
-and scan checks, and `signoff run signoff/rfmt.toml --early` on the placed
+and scan checks, the register file's unit benches, the database step's
+bad-input check, and `signoff run signoff/rfmt.toml --early` on the placed
 database.
 
 | Command | What it does |
@@ -80,6 +81,7 @@ database.
 | `make manifest MANIFEST_RUN=...` | writes `release/manifest.rst`: each hand-off file with its size and SHA-256 |
 | `make compare-manifests MANIFEST_SECOND=...` | compares two manifests item by item, for example of two builds of one commit |
 | `make pictures PICTURE_RUN=...` | placement by unit, clock tree, grid and routed wire density as PNG |
+| `make check-regs-unit`, `make check-regs-partial-reset` | the register file's unit bench, and a sweep of partly sampled `hresetn` edges over a configuration transfer (`check-regs-partial-reset-bad` shows it failing without the reset gating of the load) |
 | `make check-scan` | shift simulation through every chain of the final netlist (`check-scan-bad` shows it failing on a broken chain) |
 | `make check-clock-tree`, `make check-gds-layers`, `make check-shares`, `make check-spef-ports` | the project's physical checks; each has a `-bad` target that shows it failing |
 | `make check-gds-dates-bad` | shows that the GDS date step makes two dated writes of one layout equal and stops on a damaged file |
@@ -131,7 +133,8 @@ random starts; equivalence, crossings, structure, parasitics, placement,
 macros, grid, routing, DRC and LVS; power and static drop; the committed views
 (`rebuilt`); the record (`runs/signoff.csv`, written by run signoff-05); the
 lock; the scan shift, grid share, SLVT share, GDS layer and hand-off view
-checks. The flow's timing now omits the reset-bypass path from `core_rst_n`
+checks. A partly sampled `hresetn` (design review R17) is shown by a unit
+bench over every subset of the transfer's flops (run bench-03). The flow's timing now omits the reset-bypass path from `core_rst_n`
 to the stream handshakes, which neither sign-off mode has.
 
 Open (`signoff/pending`, run records in `runs/`):
@@ -146,8 +149,6 @@ Open (`signoff/pending`, run records in `runs/`):
 - The flow's own vectorless drop estimate at SS reads 8.0% and 7.7%, while
   sign-off's drop on the workload is 2.0% and 1.9%. Run flow-15 found where it
   builds up and a grid that reads 1.97% on that estimate; it is not adopted.
-- A partly sampled `hresetn` (design review R17) rests on the structure of
-  the crossing, not on a test.
 - One mutant survives (a parser band bit, shown equivalent in
   `tb/README.rst`); the bars pass.
 - The reset assertion path from `core_rst_n` to `csv_tvalid` and
