@@ -288,6 +288,30 @@ reports, and each record gives the commit that it ran on.
      - 
      - 
      - 
+   * - ``flow-20`` (clean build, commit aa5b386 to 8d649ad; final database without stored pin access)
+     - GDS; 16 of 16 hand-off files repeat
+     - +29.1
+     - 0
+     - +8.7
+     - 
+     - 0
+     - 13,211
+   * - ``signoff-07`` (whole run with --record on flow-20, commit 8d649ad)
+     - SIGNOFF PASS, 29 checks; record unchanged
+     - +29.1
+     - 0
+     - +8.7
+     - 
+     - 0
+     - 13,211
+   * - ``release-03`` (--release on flow-20, commit 8d649ad)
+     - SIGNOFF PASS, 30 checks; release 1.2
+     - +29.1
+     - 0
+     - +8.7
+     - 
+     - 0
+     - 13,211
 
 Slack is for ``core_clk`` at the slow corner with ideal clocks, 30 ps of
 uncertainty and 5% derates, unless the row says otherwise. Hold is at the

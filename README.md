@@ -8,16 +8,19 @@ second AXI4-Stream to the host DMA. An AHB-Lite slave on the 400 MHz fabric
 clock holds the configuration and the counters. The block is one flat level,
 `rfmt`, on ASAP7 at 1.0 GHz with seven metal layers and nine SRAM macros.
 
-**Status: signed off, release 1.1 (commit 4a1e71c).** The block is rebuilt
+**Status: signed off, release 1.2 (commit 8d649ad).** The block is rebuilt
 from a clean checkout and routed to a GDS with no routing violation (run
-`flow-19`, clean clone of commit 3ac66f6, fast-forwarded to 4a1e71c for the
-views). Its layout, netlist and GDS are byte for byte those of run
-`flow-18` (release 1.0, commit 48245b7). The whole `signoff run` with
-`--record` on it (run `signoff-06`) passed every check in both modes at SS,
-TT and FF and wrote the same record as run `signoff-05`; on commit 4a1e71c
-the release run (run `release-02`) ends in **SIGNOFF PASS** (30 checks pass; frozen, antenna, levels and faults are not applicable), in 1,422 s. The figures below
-come from runs `flow-18` and `signoff-05` and are equal in runs `flow-19`,
-`signoff-06` and `release-02`.
+`flow-20`, clean clone of commit aa5b386 through routing, fast-forwarded to
+8d649ad for the final stage, the views and sign-off). Its layout, netlist and
+GDS are byte for byte those of runs `flow-18` and `flow-19`, and since the
+final database keeps no stored pin-access analysis, two builds now give the
+same SHA-256 for all 16 hand-off files. The whole `signoff run` with
+`--record` on it (run `signoff-07`) passed every check in both modes at SS,
+TT and FF and wrote the same record as run `signoff-05`; on commit 8d649ad
+the release run (run `release-03`) ends in **SIGNOFF PASS** (30 checks pass;
+frozen, antenna, levels and faults are not applicable), in 1,762 s. The
+figures below come from runs `flow-18` and `signoff-05` and are equal in runs
+`flow-19`, `flow-20`, `signoff-06`, `signoff-07` and `release-03`.
 
 ![Placement by unit](runs/rfmt_units.png)
 
@@ -74,7 +77,7 @@ database.
 | `make check-conversions` | every FP32, INT32 and DATE input and DECIMAL boundaries through the numeric lane against C (outside CI, 95 minutes on 12 workers) |
 | `make kit` | derives and checks the seven-metal platform |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages, to the routed GDS |
-| `make signoff` | rebuilds every stage and the views, runs `signoff run` whole (`SIGNOFF_ARGS=--record` or `--release` are passed on) and the project's scripts; run flow-18 built on 14 threads (`FLOW_CORES=14`) in 2 h 13 min |
+| `make signoff` | rebuilds every stage and the views, runs `signoff run` whole (`SIGNOFF_ARGS=--record` or `--release` are passed on) and the project's scripts; run flow-18 built on 14 threads (`FLOW_CORES=14`) in 2 h 13 min, and run signoff-07 took 4,182 s from the routed database |
 | `make eco` | routed ECO for slew, setup and hold (not routing clean on this block in runs flow-09, flow-13 and flow-17; not part of `make signoff`, and not needed by run flow-18) |
 | `make views` | hand-off views of the routed block under `build/views`: netlists, SPEF per corner, SDC per mode, abstract LEF, Liberty at SS, TT and FF |
 | `make check-views` | loads the abstract and the timing models in a small parent and times it at each corner (`check-views-bad` shows it failing on a damaged model) |
@@ -96,10 +99,12 @@ Liberty at SS, TT and FF, SDC for both modes and the boundary SDC per corner)
 are committed under `views/`, built from the flow-18 database (the mode SDC
 rebuilt at commit 9ffb7a5 with sorted derate lines), and sign-off's
 `rebuilt` check compares them with a fresh `make views` (9 of 9 in runs
-signoff-06 and release-02). The netlists and the SPEF per corner are rebuilt
+signoff-07 and release-03). The netlists and the SPEF per corner are rebuilt
 by `make views` and listed with their SHA-256 by `make manifest` in
-`release/manifest.rst` (run flow-19, commit 4a1e71c). The GDS has zero header
-dates and each SPEF a fixed `*DATE`, so a rebuild gives the same bytes.
+`release/manifest.rst` (run flow-20, commit 8d649ad). The GDS has zero header
+dates, each SPEF a fixed `*DATE`, and the routed database keeps no stored
+pin-access analysis, so a rebuild gives the same bytes (run flow-20: 16 of 16
+files equal across two builds).
 Integration is described in `doc/integration.rst` and the grid in
 `doc/power_grid.rst`.
 
@@ -134,7 +139,8 @@ macros, grid, routing, DRC and LVS; power and static drop; the committed views
 (`rebuilt`); the record (`runs/signoff.csv`, written by run signoff-05); the
 lock; the scan shift, grid share, SLVT share, GDS layer and hand-off view
 checks. A partly sampled `hresetn` (design review R17) is shown by a unit
-bench over every subset of the transfer's flops (run bench-03). The flow's timing now omits the reset-bypass path from `core_rst_n`
+bench over every subset of the transfer's flops (run bench-03). Two clean builds give the same bytes for all 16 hand-off files, the routed
+database included (run flow-20). The flow's timing now omits the reset-bypass path from `core_rst_n`
 to the stream handshakes, which neither sign-off mode has.
 
 Open (`signoff/pending`, run records in `runs/`):
@@ -154,17 +160,24 @@ Open (`signoff/pending`, run records in `runs/`):
 - The reset assertion path from `core_rst_n` to `csv_tvalid` and
   `col_tready` runs through clear arcs, which static timing does not
   propagate, so it is untimed (see `doc/integration.rst`).
-- Repeat of the sums, 15 of 16: since commit 3ac66f6 the GDS dates are
-  cleared, the SPEF date fixed and the derate lines sorted. Run flow-19 and
-  the second clean build of release-01 then agree on 15 of the 16 files of
-  `release/manifest.rst` (`make compare-manifests`). The routed database
-  does not repeat: in run flow-19, 249 bytes of `6_final.odb` differ from
-  runs flow-18 and the second build, which agree with each other. The
-  difference first appears at global route, in how the stored pin-access
-  analysis groups a master's access points into patterns; every instance's
-  access points, the DEF, the netlist and the GDS are the same. The grouping
-  comes from the flow's multithreaded `pin_access` and is not in the
-  project's scripts.
+
+## Release 1.2
+
+Release 1.2 is commit 8d649ad. On it, `signoff run signoff/rfmt.toml
+--release` ends in **SIGNOFF PASS** (30 checks pass; frozen, antenna, levels
+and faults are not applicable), in 1,762 s, after `make signoff` from a
+clean checkout (runs flow-20, signoff-07 and release-03).
+
+Release notes:
+
+- The same layout as releases 1.0 and 1.1: the DEF, the netlist, the GDS and
+  every sign-off figure are unchanged.
+- The routed database keeps no stored pin-access analysis (`make final`
+  removes it, see `doc/integration.rst`), so it repeats byte for byte. Two
+  builds give the same size and SHA-256 for all 16 files of
+  `release/manifest.rst` (run flow-20).
+- The register file's unit benches run from make and in CI, and a sweep of
+  partly sampled `hresetn` edges closes design review R17 (run bench-03).
 
 ## Release 1.1
 
@@ -180,8 +193,8 @@ Release notes:
   SPEF has `*DATE "not recorded"`, and the memories' derate lines in the mode
   SDC (`views/rfmt_func.sdc`, `views/rfmt_shift.sdc`) are sorted. A second
   build gives the same SHA-256 for 15 of the 16 files in
-  `release/manifest.rst`; the routed database differs in its stored
-  pin-access grouping (see the open items).
+  `release/manifest.rst`; the routed database differed in its stored
+  pin-access grouping, which release 1.2 removes.
 - `make compare-manifests` compares the manifests of two builds.
 
 ## Release 1.0
