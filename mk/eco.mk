@@ -1,8 +1,12 @@
 # Seram-RFMT functional ECO on the routed database
 
+# Included ahead of the flow and patch files, so prerequisites name their paths in full
 ECO_DIR := build/eco
-ECO_SYNTH_RESULTS := $(FLOW_WORK)/results/asap7/rfmt/eco_synth
-ECO_RESULTS := $(FLOW_WORK)/results/asap7/rfmt/eco
+ECO_STAMP := $(ECO_DIR)/src/.applied
+ECO_KIT_STAMP := build/kit/asap7_7m/.stamp
+ECO_BASE := $(CURDIR)/build/flow/results/asap7/rfmt/base
+ECO_SYNTH_RESULTS := $(CURDIR)/build/flow/results/asap7/rfmt/eco_synth
+ECO_RESULTS := $(CURDIR)/build/flow/results/asap7/rfmt/eco
 ECO_SYNTH := $(ECO_SYNTH_RESULTS)/1_2_yosys.v
 ECO_PATCH := $(ECO_DIR)/patch.txt
 ECO_ROUTE_THREADS ?= $(FLOW_CORES)
@@ -18,21 +22,21 @@ eco: eco-final
 
 # Synthesize the patched copy with the frozen synthesis script
 eco-synth: $(ECO_SYNTH)
-$(ECO_SYNTH): $(NAN_STAMP) $(FLOW_KIT)/.stamp flow/rfmt_synth.tcl flow/config.mk
+$(ECO_SYNTH): $(ECO_STAMP) $(ECO_KIT_STAMP) flow/rfmt_synth.tcl flow/config.mk
 	$(ORFS) FLOW_VARIANT=eco_synth \
 		VERILOG_FILES="$(abspath $(NAN_SRC))/rtl/rfmt_pkg.sv $$(ls $(abspath $(NAN_SRC))/rtl/*.sv | grep -v rfmt_pkg.sv | LC_ALL=C sort | tr '\n' ' ')" \
 		synth
 
 # Find the registers whose next state changes and the cells of their new cones
 eco-cones: $(ECO_PATCH)
-$(ECO_PATCH): $(ECO_SYNTH) $(FLOW_RESULTS)/1_2_yosys.v eco/rfmt_eco_cones.py
+$(ECO_PATCH): $(ECO_SYNTH) $(ECO_BASE)/1_2_yosys.v eco/rfmt_eco_cones.py
 	@mkdir -p $(ECO_DIR)
 	$(PYTHON) eco/rfmt_eco_cones.py --base $(FLOW_RESULTS)/1_2_yosys.v --eco $(ECO_SYNTH) \
 		--lef $(ECO_LEFS) --lib $(ECO_LIBS) --out $@ --report $(ECO_DIR)/cones.txt
 
 # Copy the cones into the routed base database, sweep the dead gates and place the new cells
 eco-apply: $(ECO_RESULTS)/6_0_eco_placed.odb
-$(ECO_RESULTS)/6_0_eco_placed.odb: $(ECO_PATCH) $(FLOW_RESULTS)/6_final.odb eco/rfmt_eco_apply.tcl
+$(ECO_RESULTS)/6_0_eco_placed.odb: $(ECO_PATCH) $(ECO_BASE)/6_final.odb eco/rfmt_eco_apply.tcl
 	mkdir -p $(ECO_RESULTS)
 	$(FLOW_ECO) run RUN_SCRIPT=$(CURDIR)/eco/rfmt_eco_apply.tcl RUN_LOG_NAME_STEM=6_0_eco_apply \
 		RFMT_ECO_BASE=$(FLOW_RESULTS)/6_final.odb RFMT_ECO_PATCH=$(abspath $(ECO_PATCH))
@@ -64,7 +68,7 @@ eco-views:
 
 # The cone search on two equal netlists, which must stop on finding no change
 ECO_CONES_BAD_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
-check-eco-cones-bad: $(FLOW_KIT)/.stamp
+check-eco-cones-bad: $(ECO_KIT_STAMP)
 	@mkdir -p $(ECO_DIR)/bad
 	@set -o pipefail; if $(PYTHON) eco/rfmt_eco_cones.py --base $(ECO_CONES_BAD_NETLIST) --eco $(ECO_CONES_BAD_NETLIST) \
 	    --lef $(ECO_LEFS) --lib $(ECO_LIBS) --out $(ECO_DIR)/bad/patch.txt --report $(ECO_DIR)/bad/cones.txt \
