@@ -418,9 +418,11 @@ own bounds as they are.
 Hand-off views
 --------------
 
-The routed GDS comes from the flow. The other hand-off views (netlist, SPEF
-for each corner, SDC for each mode, abstract LEF and Liberty models at SS, TT
-and FF) are built by the targets of the hand-off views listed in the README.
+The routed GDS comes from the flow, or from ``make eco`` for an ECO release.
+The other hand-off views (netlist, SPEF for each corner, SDC for each mode,
+abstract LEF and Liberty models at SS, TT and FF) are built by ``make views``
+from the routed database, and by ``make eco-views`` from the database of an
+ECO.
 The SPEF of the slow and the fast corner rest on the same RC, because the
 kit has one set of extraction rules.
 
@@ -428,16 +430,43 @@ The files carry no date of their build: the GDS has zeros in the date fields
 of its library and structure headers, each SPEF has ``*DATE "not recorded"``,
 and the memories' derate lines in the mode SDC are sorted. A rebuild of the
 same database therefore gives the same bytes, and you can check each file
-against its SHA-256 in the release manifest (``release/manifest.rst``).
+against its SHA-256 in the release manifest. ``release/manifest.rst`` lists
+the hand-off files of release 1.3, and ``release/manifest-1.2.rst`` keeps
+those of release 1.2.
 
 The routed database ``6_final.odb`` keeps no pin-access analysis: ``make
 final`` removes every stored access point, of the cells' pins and of the
-block's pins, after the flow's last stage. The threaded analysis at global
-route does not repeat the order in which it groups a cell's access points,
-so a database that kept them would differ between two builds of one layout.
-Everything else in the database (placement, wires, vias, the grid) is
-kept. A tool that routes the block again (for an ECO, say) needs a
-pin-access analysis first; OpenROAD's ``pin_access`` command makes one.
+block's pins, after the flow's last stage, and ``make eco`` does the same for
+the ECO's database. The threaded analysis at global route does not repeat the
+order in which it groups a cell's access points, so a database that kept them
+would differ between two builds of one layout. Everything else in the
+database (placement, wires, vias, the grid) is kept. A tool that routes the
+block again needs a pin-access analysis first, which OpenROAD's ``pin_access``
+command makes. The ECO flow runs it before its detailed route (Seram-RFMT
+specification, section Engineering change orders).
+
+Receiving an ECO release
+------------------------
+
+You receive release 1.3, a functional ECO of release 1.2. It is not a new
+implementation. ``make eco`` builds its database from the routed database of
+release 1.2, which ``make`` still rebuilds byte for byte. The views committed
+under ``views/`` are those of the ECO, and the views of release 1.2 are kept
+under ``views/release-1.2/``.
+
+The ECO's sign-off configuration holds it to release 1.2 with a ``[frozen]``
+check, which guarantees that the pins, the pin order, the outline, the clock
+tree and the placement of every unchanged cell are those of release 1.2. The
+outline and pin tables above therefore hold for both releases. The other
+figures in this document were measured on release 1.2. Those of the ECO's own
+database (cells added, nets rerouted, timing) are in the release record and in
+run eco-01.
+
+The only functional change at the ports is the NaN rule of Seram-RFMT
+interface, section Field text. An FP32 NaN with its sign bit set now prints as
+``nan`` instead of ``-nan``, one character shorter, so a batch that holds one
+gives less CSV text and can take fewer words. Every other value of every type
+prints as in release 1.2.
 
 Open items
 ----------

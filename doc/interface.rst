@@ -312,15 +312,22 @@ A null field is empty: the delimiter or terminator follows directly.
        exact binary value, fixed notation for decimal exponents from -4 to 8
        and ``d.ddde+XX`` otherwise, trailing zeros and a trailing point
        removed, an exponent of at least two digits. Zero prints as ``0`` or
-       ``-0``, infinities as ``inf`` or ``-inf``, and every NaN as ``nan``,
-       or ``-nan`` when its sign bit is set. Subnormals are exact
-       (``1.40129846e-45``).
+       ``-0`` and infinities as ``inf`` or ``-inf``. Every NaN prints as
+       ``nan``, whatever its sign and payload, quiet or signalling.
+       Subnormals are exact (``1.40129846e-45``).
    * - STRING
      - The string's bytes enclosed in double quotes, with each double quote
        inside doubled (RFC 4180). An empty string is ``""``. Bytes are copied
        unchanged, including delimiters, CR and LF.
 
 No numeric field is longer than 15 characters.
+
+The NaN rule departs from the C library, which prints ``-nan`` when the sign
+bit is set. IEEE 754 gives the sign of a NaN no meaning, and a CSV reader
+should see one spelling for every NaN. Releases 1.0 to 1.2 follow the C
+library and print a NaN with its sign bit set as ``-nan``. Release 1.3 and
+later print it as ``nan``. Every other value of every type prints as in
+release 1.2.
 
 Flow control and throughput
 ---------------------------

@@ -6,8 +6,8 @@ column batches from the column fetch engine into CSV text for the host DMA,
 at 32 bytes per cycle on a 1.0 GHz core clock. The block is one flat level,
 ``rfmt``, built on ASAP7 with seven metal layers. What is visible at its ports
 and registers is given in the interface document (Seram-RFMT interface). This
-document covers the structure, the unit contracts, the clocking and the
-floorplan.
+document covers the structure, the unit contracts, the clocking, the
+floorplan and the way a change is made to the frozen design.
 
 Data path
 ---------
@@ -177,6 +177,9 @@ its FIFO.
      - character ``i`` in ``[4i +: 4]``, ``i = 0`` first: ``0`` to ``9``
        digits, ``A`` ``-``, ``B`` ``.``, ``C`` ``e``, ``D`` ``+``;
        characters at ``i >= len`` are 0
+
+From release 1.3 the lane clears the sign of a NaN in its first stage, so a
+NaN record never has the leading ``-`` and its ``len`` is 3.
 
 Module ports
 ~~~~~~~~~~~~
@@ -492,3 +495,115 @@ switched off (``-nofsm``). It had recoded the writer parser's three-bit
 ``phase`` into six one-hot flops, two of them unnamed, and the ``rtl`` check
 could not pair ``u_writer.col_tready`` (run signoff-02; cause and check in
 run rtl-01).
+
+Engineering change orders
+-------------------------
+
+A change to the function after release is made as a functional engineering
+change order (ECO) on the routed database of the last release, not as a new
+implementation. The frozen sources (``rtl/``, ``tb/``, ``model/``,
+``tests/cases/``, ``constraints/`` and ``flow/``) are not edited, so ``make``
+still rebuilds the base release byte for byte. Release 1.3 is an ECO on the
+routed database of release 1.2 (commit 8d649ad). It changes how a NaN prints
+(Seram-RFMT interface, section Field text). The numeric lane's stage-1
+classification clears the sign of a NaN, and only the next state of
+``negative_q[1]`` in each numeric lane (``g_lane[0]`` and ``g_lane[1]``)
+changes.
+
+Patch
+~~~~~
+
+You write the change as one patch under ``eco/``, against the frozen sources.
+It holds the RTL, the model, the bench and the regenerated vectors. For
+release 1.3 this is ``eco/nan.patch``. ``make eco-src`` copies the RTL, bench,
+model and tests to ``build/eco/src``, applies the patch to the copy and writes
+the copy's design description. It stops unless the patch applies without
+offset or fuzz. Every later step reads the copy.
+
+Implementation
+~~~~~~~~~~~~~~
+
+``make eco`` builds the ECO database in the stages below, each a make target.
+
+``eco-synth`` synthesizes the patched copy with the frozen synthesis script.
+Its netlist is the synthesized netlist that the ECO's sign-off configuration
+names.
+
+``eco-cones`` compares the synthesized netlists of the base and the patched
+copy. It simulates both on shared random patterns at every register output and
+input port, with some blocks of patterns sparse and some dense, and finds the
+endpoints (register, clock gate and memory inputs, output ports) whose
+function changes. From each one it walks the patched netlist back to nets that
+the base already has, and the cells on the way are the ones to copy. Registers
+keep their names between the two netlists, while gate and net names differ.
+The six registers that synthesis leaves unnamed are matched by their named
+inputs. The simulation only chooses the cut, because sign-off's equivalence
+check later proves the ECO netlist against the patched netlist. A change at an
+output port stops the stage, since only register and memory inputs are
+rewired.
+
+``eco-apply`` opens the final database of the base and removes the fill. It
+creates the copied cells and connects them to the base's nets, through the
+base's buffers where the floorplan removed a synthesis buffer. Each changed
+register input moves to its new cone, and the gates left without a load are
+swept. Each new cell is placed at the centre of the cells it connects to and
+legalized with every other cell locked. The wires of every net whose pins
+changed are cleared, and an incremental global route gives them new guides.
+
+``eco-route`` first runs the access step described below
+(``eco/rfmt_eco_access.py``) and then ``eco/rfmt_eco_route.tcl``, which routes
+the cleared nets in detail, fills the rows again and connects the supplies of
+the new cells. It fails if any routing violation or unrouted net is left.
+
+``eco-final`` runs the flow's final report and GDS steps and the finishing
+steps of the base: the GDS dates are cleared and the stored pin-access
+analysis is removed. ``make eco-views`` then writes the hand-off views of the
+ECO database.
+
+The access step is needed because the detailed router's first pass on a
+routed database works in windows of 7 by 7 global-route cells. In each window it takes every routed net whose wire
+meets a pin inside the window, and it stops with DRT-1231 if none of that
+pin's access points lies inside the window. A pin that crosses a window edge
+and is met by its wire on the side without an access point therefore stops
+the route, on a net that the ECO never touched. This happens at pins with
+shapes on a routing layer (M2), such as the scan-enable, scan-in and data pins
+of the SDFHx1 scan flop, which an M2 wire can meet anywhere along the pin. The
+router itself meets M1 pins only at their access points. These were the
+DRT-1231 stops of the earlier ECO attempts (runs flow-09, flow-13 and
+flow-17), and the unchanged routed database of release 1.2 stops the same way
+(run eco-01). The access step runs the router's pin access, finds such pins
+and clears the wires of their nets, keeping the global-route guides, so that
+those nets are routed again. It uses each pin's preferred access point, so it
+also clears some nets that would pass.
+
+Sign-off
+~~~~~~~~
+
+The ECO has its own sign-off configuration, ``signoff/rfmt_eco.toml``, which
+includes the same locked limits as the base. Its ``[frozen]`` table starts
+from the final database of the base and keeps the ports, pins, pin order,
+outline, clock tree and placement. The gates that the sweep removes are listed
+under ``except`` with the reason. The goals bound the cells added, removed,
+resized and moved and the nets rerouted. The ``equiv`` check compares the ECO
+netlist with the resynthesized patched RTL, the ``rtl`` check reads the
+patched RTL, and the bench, mutants and coverage run on the patched copy.
+
+``make signoff`` builds release 1.2 and then the ECO, runs ``signoff run`` on
+both configurations and the project's scripts on both databases, and fails if
+either release fails.
+
+An ECO takes a patched copy, one synthesis, one database session that copies
+and places the cones, a pin-access analysis and an incremental detailed
+route. The run records give the time of each step (run eco-01). The cells
+added, the nets rerouted and the slack of the changed endpoints are in the
+same record.
+
+Spare cells
+~~~~~~~~~~~
+
+The block has no spare cells, so a change after masks cannot be metal-only.
+The ECO of release 1.3 adds five cells, and its base layers change. A
+metal-only change would need spare gates, and some spare flops, placed and
+tied off before the base layers are frozen, a ``[frozen]`` keep of
+``base_layers``, and a patch that only rewires spares. The cone copy would
+then map the new cones onto spare gates instead of adding cells.
