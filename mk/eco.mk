@@ -53,7 +53,8 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_eco_prepared.odb eco/rfmt_eco_ro
 
 # Final report, netlist, parasitics and GDS of the ECO, with the same finishing steps as the base
 eco-final: $(ECO_RESULTS)/6_1_fill.odb
-	$(FLOW_ECO) do-6_final.sdc do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(FLOW_ECO) do-6_report do-gds
 	$(PYTHON) flow/rfmt_gds_dates.py $(ECO_RESULTS)/6_final.gds
 	openroad -no_init -no_splash -exit -python flow/rfmt_odb_access.py $(ECO_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory eco-image
