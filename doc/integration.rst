@@ -6,7 +6,7 @@ die of 238.41 by 160.38 um on ASAP7 with seven metal layers. The column stream
 from the fetch engine enters on the west edge, the CSV stream to the host DMA
 leaves on the east edge, the AHB-Lite port and ``hclk`` are on the north edge,
 and the core clock, the core reset and scan are on the south edge. What the
-ports do is given in Seram-RFMT interface. The block is not signed off.
+ports do is given in Seram-RFMT interface. Releases 1.2 and 1.3 are signed off.
 Every figure below names the run that it comes from, and the open items at
 the end affect integration.
 
