@@ -40,11 +40,11 @@ signoff-eco:
 	echo "signoff-eco: status $$status"; \
 	exit $$status
 
-# The project's scripts on the ECO
+# The project's scripts on the ECO. The floorplan check is left out: it reads the placed database
+# with its channel blockages, and the ECO keeps the base's floorplan, which [frozen] compares.
 eco-scripts:
 	@status=0; \
 	$(MAKE) --no-print-directory check-xprop-eco || { echo "signoff: check-xprop failed on the ECO"; status=1; }; \
-	$(MAKE) --no-print-directory flow-check FLOW_CHECK_ODB=$(ECO_ODB) || { echo "signoff: flow-check failed on the ECO"; status=1; }; \
 	$(MAKE) --no-print-directory check-scan SCAN_ODB=$(ECO_ODB) SCAN_DIR=$(ECO_DIR)/scan || { echo "signoff: check-scan failed on the ECO"; status=1; }; \
 	$(MAKE) --no-print-directory check-clock-tree CLOCK_ODB=$(ECO_ODB) || { echo "signoff: check-clock-tree failed on the ECO"; status=1; }; \
 	$(MAKE) --no-print-directory check-gds-layers GDS=$(ECO_RESULTS)/6_final.gds || { echo "signoff: check-gds-layers failed on the ECO"; status=1; }; \
