@@ -312,13 +312,38 @@ reports, and each record gives the commit that it ran on.
      - 
      - 0
      - 13,211
+   * - ``bench-04-nan`` (NaN patch: model, bench, FP32 conversions)
+     - 98 model tests, bench and lane bench pass; 2^32 FP32 inputs, 0 mismatches
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``eco-01`` (NaN ECO on flow-20's database; attempt 1 stopped on DRT-1231)
+     - GDS; 5 cells added, 2 removed, 2,569 nets rerouted, 0 routing violations
+     - +30.1
+     - 0
+     - +7.9
+     - 
+     - 0
+     - 13,212
+   * - ``signoff-08`` (whole ECO run with --record, commit 02fd3af)
+     - SIGNOFF PASS, 30 checks
+     - +30.1
+     - 0
+     - +7.9
+     - 
+     - 0
+     - 13,212
 
 Slack is for ``core_clk`` at the slow corner with ideal clocks, 30 ps of
 uncertainty and 5% derates, unless the row says otherwise. Hold is at the
 fast corner. ``rfmt_place.png`` is the layout
 of run ``flow-03`` and ``rfmt_final.png`` the routed layout of run ``flow-08``.
 ``rfmt_units.png``, ``rfmt_clock.png``, ``rfmt_power.png`` and
-``rfmt_congestion.png`` are of run ``flow-18`` (``make pictures``); the
+``rfmt_congestion.png`` are of run ``flow-18`` (``make pictures``), and
+``rfmt_eco_final.png`` is the routed layout of the ECO of run ``eco-01``; the
 pictures of runs ``flow-10`` and ``flow-16`` that their records name are
 replaced by them.
 ``signoff.csv`` is written by ``signoff run signoff/rfmt.toml --record``

@@ -8,19 +8,22 @@ second AXI4-Stream to the host DMA. An AHB-Lite slave on the 400 MHz fabric
 clock holds the configuration and the counters. The block is one flat level,
 `rfmt`, on ASAP7 at 1.0 GHz with seven metal layers and nine SRAM macros.
 
-**Status: signed off, release 1.2 (commit 8d649ad).** The block is rebuilt
-from a clean checkout and routed to a GDS with no routing violation (run
-`flow-20`, clean clone of commit aa5b386 through routing, fast-forwarded to
-8d649ad for the final stage, the views and sign-off). Its layout, netlist and
-GDS are byte for byte those of runs `flow-18` and `flow-19`, and since the
-final database keeps no stored pin-access analysis, two builds now give the
-same SHA-256 for all 16 hand-off files. The whole `signoff run` with
-`--record` on it (run `signoff-07`) passed every check in both modes at SS,
-TT and FF and wrote the same record as run `signoff-05`; on commit 8d649ad
-the release run (run `release-03`) ends in **SIGNOFF PASS** (30 checks pass;
-frozen, antenna, levels and faults are not applicable), in 1,762 s. The
-figures below come from runs `flow-18` and `signoff-05` and are equal in runs
-`flow-19`, `flow-20`, `signoff-06`, `signoff-07` and `release-03`.
+**Status: release 1.3 is the ECO of release 1.2.**
+Every FP32 NaN now prints as `nan` (see `doc/interface.rst`). The change was
+made as a functional ECO on the routed database of release 1.2 (run
+`eco-01`): five gates copied into two cones, two gates swept, 2,569 nets
+rerouted, with every other cell, the clock tree, the pins and the outline
+kept (sign-off's `frozen` check). The ECO's whole `signoff run
+signoff/rfmt_eco.toml --record` (run `signoff-08`) passed every check, and
+the release run of this configuration is recorded in run `release-04`. Release 1.2 (commit 8d649ad, runs `flow-20`,
+`signoff-07`, `release-03`) is still what `make` builds: no input of its
+stages has changed since commit 8d649ad, two clean builds of it gave the same
+bytes (run flow-20), and `make compare-manifests` of `release/manifest-1.2.rst`
+against a manifest written now from the flow-20 build passes on 16 of 16
+files. No third clean build of release 1.2 was made for release 1.3. The figures below are release 1.2's
+from runs `flow-18` and `signoff-05` (equal in `flow-19`, `flow-20`,
+`signoff-06`, `signoff-07` and `release-03`), with the ECO's where it
+differs, from run `signoff-08`.
 
 ![Placement by unit](runs/rfmt_units.png)
 
@@ -35,8 +38,8 @@ The clock tree, the grid and the routed wire density of the same run are in
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz, slack not negative in both modes at SS, TT, FF | setup +29.1 ps (func SS), +207.0 (TT), +265.9 (FF); hold +34.8 (SS), +20.3 (TT), +8.7 ps (FF); shift setup +816.1 ps | signoff-05 |
-| Conversions | every FP32 as `%.9g`, INT32, DATE exact | all 2^32 inputs of each, and DECIMAL boundaries, 0 mismatches | conversions-01 |
+| Core clock | 1.0 GHz, slack not negative in both modes at SS, TT, FF | setup +29.1 ps (func SS), +207.0 (TT), +265.9 (FF); hold +34.8 (SS), +20.3 (TT), +8.7 ps (FF); shift setup +816.1 ps. ECO: setup +30.1, +208.0, +266.2; hold +35.3, +20.9, +7.9 ps | signoff-05; ECO signoff-08 |
+| Conversions | every FP32 as `%.9g`, INT32, DATE exact; from release 1.3 every NaN as `nan` | all 2^32 inputs of each, and DECIMAL boundaries, 0 mismatches; the patched lane: all 2^32 FP32 inputs, 16,777,214 NaNs, 0 mismatches | conversions-01, bench-04 |
 | Throughput | a 12-column row every 12 / NUM_LANES cycles | `row_cycles` 5.998 with 2 lanes | signoff-05 (bench) |
 | Size | 83,627 synthesized cells (corrected from the plan's 52,000) | 83,627 synthesized, 87,561 routed standard cells (without taps and fill) with NUM_LANES = 2 | signoff-05, flow-18 (open) |
 | Outline | die 238.41 x 160.38 um (38,237 um2) | die 38,236 um2, core 36,532 um2, cells 13,211 um2 | signoff-05 |
@@ -66,8 +69,12 @@ The test command, which CI runs, is
 and `bash .ci/run` runs it together with the model tests, the four-state
 reset check, the flow through global placement with the project's floorplan
 and scan checks, the register file's unit benches, the database step's
-bad-input check, and `signoff run signoff/rfmt.toml --early` on the placed
-database.
+bad-input check, the ECO configuration's function checks on the patched copy
+(`signoff run signoff/rfmt_eco.toml --only lock,design,bench`), the patched
+bench failing on the frozen RTL, the cone search stopping on two equal
+netlists, and `signoff run signoff/rfmt.toml --early` on the placed
+database. The independent steps run side by side, so the flow through
+global placement sets CI's length.
 
 | Command | What it does |
 |---|---|
@@ -77,11 +84,17 @@ database.
 | `make check-conversions` | every FP32, INT32 and DATE input and DECIMAL boundaries through the numeric lane against C (outside CI, 95 minutes on 12 workers) |
 | `make kit` | derives and checks the seven-metal platform |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages, to the routed GDS |
-| `make signoff` | rebuilds every stage and the views, runs `signoff run` whole (`SIGNOFF_ARGS=--record` or `--release` are passed on) and the project's scripts; run flow-18 built on 14 threads (`FLOW_CORES=14`) in 2 h 13 min, and run signoff-07 took 4,182 s from the routed database |
-| `make eco` | routed ECO for slew, setup and hold (not routing clean on this block in runs flow-09, flow-13 and flow-17; not part of `make signoff`, and not needed by run flow-18) |
-| `make views` | hand-off views of the routed block under `build/views`: netlists, SPEF per corner, SDC per mode, abstract LEF, Liberty at SS, TT and FF |
+| `make signoff` | rebuilds release 1.2 to its views, then its ECO (`make eco`, `make eco-views`), runs `signoff run` whole on `signoff/rfmt.toml` and `signoff/rfmt_eco.toml` (`SIGNOFF_ARGS=--record` or `--release` are passed on to both) and the project's scripts on both databases, and fails if either fails; run flow-18 built the base on 14 threads (`FLOW_CORES=14`) in 2 h 13 min, run signoff-07 took 4,182 s from the routed database, and the ECO's stages took about 75 min (run eco-01) |
+| `make eco-src` | applies `eco/nan.patch` (RTL, model, bench, vectors) to a copy under `build/eco/src` and writes its `build/eco/design.json` |
+| `make eco-model-test`, `make eco-bench`, `make eco-lane-bench` | the patched model's tests, the patched top bench (the `types` run now plays the `nan` case too) and the lane bench on the patched copy |
+| `make eco-bench-frozen-bad`, `make eco-conversions-frozen-bad` | show the patched bench and the conversion check failing on the frozen RTL, on negative NaNs |
+| `make eco-conversions` | every FP32 input through the patched lane (run bench-04: 4,294,967,296 inputs, 16,777,214 NaNs, 0 mismatches, 7,071 s on 4 workers) |
+| `make eco` | the ECO on the routed database of release 1.2: `eco-synth`, `eco-cones`, `eco-apply`, `eco-route`, `eco-final` (see the specification, "Engineering change orders") |
+| `make eco-views` | hand-off views of the ECO database under `build/eco/views` |
+| `make check-eco-cones-bad` | shows the cone search stopping on two equal netlists |
+| `make views` | hand-off views of release 1.2 under `build/views`: netlists, SPEF per corner, SDC per mode, abstract LEF, Liberty at SS, TT and FF |
 | `make check-views` | loads the abstract and the timing models in a small parent and times it at each corner (`check-views-bad` shows it failing on a damaged model) |
-| `make manifest MANIFEST_RUN=...` | writes `release/manifest.rst`: each hand-off file with its size and SHA-256 |
+| `make manifest MANIFEST_RUN=...` | writes `release/manifest.rst`: each hand-off file with its size and SHA-256 (`VIEWS_ODB` and `VIEWS_DIR` select the ECO's files) |
 | `make compare-manifests MANIFEST_SECOND=...` | compares two manifests item by item, for example of two builds of one commit |
 | `make pictures PICTURE_RUN=...` | placement by unit, clock tree, grid and routed wire density as PNG |
 | `make check-regs-unit`, `make check-regs-partial-reset` | the register file's unit bench, and a sweep of partly sampled `hresetn` edges over a configuration transfer (`check-regs-partial-reset-bad` shows it failing without the reset gating of the load) |
@@ -93,20 +106,22 @@ database.
 
 ## Hand-off
 
-The routed database, GDS, netlists and parasitics are rebuilt by `make
-signoff` and `make views` and are not kept in the repository. The views that a parent reads (abstract LEF,
-Liberty at SS, TT and FF, SDC for both modes and the boundary SDC per corner)
-are committed under `views/`, built from the flow-18 database (the mode SDC
-rebuilt at commit 9ffb7a5 with sorted derate lines), and sign-off's
-`rebuilt` check compares them with a fresh `make views` (9 of 9 in runs
-signoff-07 and release-03). The netlists and the SPEF per corner are rebuilt
-by `make views` and listed with their SHA-256 by `make manifest` in
-`release/manifest.rst` (run flow-20, commit 8d649ad). The GDS has zero header
-dates, each SPEF a fixed `*DATE`, and the routed database keeps no stored
-pin-access analysis, so a rebuild gives the same bytes (run flow-20: 16 of 16
-files equal across two builds).
-Integration is described in `doc/integration.rst` and the grid in
-`doc/power_grid.rst`.
+Integration receives release 1.3, the ECO database. Its routed database,
+GDS, netlists and parasitics are rebuilt by `make eco` and `make eco-views`
+and are not kept in the repository. The views that a parent reads (abstract
+LEF, Liberty at SS, TT and FF, SDC for both modes and the boundary SDC per
+corner) are committed under `views/`, built from the ECO database of run
+eco-01, and `signoff/rfmt_eco.toml`'s `rebuilt` check compares them with a
+fresh `make eco-views` (9 of 9 in run signoff-08). `release/manifest.rst`
+lists every hand-off file of the ECO with its SHA-256 (run eco-01).
+
+Release 1.2's views stay under `views/release-1.2/`, compared by
+`signoff/rfmt.toml`'s `rebuilt` check with a fresh `make views`, and its
+manifest is `release/manifest-1.2.rst` (run flow-20, commit 8d649ad). Each
+configuration compares only the views that it builds. The GDS has zero header
+dates, each SPEF a fixed `*DATE`, and the routed databases keep no stored
+pin-access analysis, so a rebuild gives the same bytes. Integration is
+described in `doc/integration.rst` and the grid in `doc/power_grid.rst`.
 
 ## Layout of the repository
 
@@ -121,8 +136,9 @@ Integration is described in `doc/integration.rst` and the grid in
 | `flow/` | flow settings and the project's hooks |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `doc/` | specification, interface, integration, power grid, design review |
-| `views/` | hand-off views of the routed block (generated by `make views`) |
-| `release/` | manifest generator |
+| `views/` | hand-off views of release 1.3 (generated by `make eco-views`), and of release 1.2 under `views/release-1.2/` |
+| `eco/` | the NaN patch and the ECO stages |
+| `release/` | manifest generator and the manifests of releases 1.3 and 1.2 |
 | `runs/` | run table, run records and pictures |
 
 ## Closed and open
@@ -143,12 +159,27 @@ bench over every subset of the transfer's flops (run bench-03). Two clean builds
 database included (run flow-20). The flow's timing now omits the reset-bypass path from `core_rst_n`
 to the stream handshakes, which neither sign-off mode has.
 
+The ECO (run eco-01, sign-off run signoff-08): the routed ECO now routes
+clean inside `make signoff`. The earlier DRT-1231 stops (runs flow-09,
+flow-13, flow-17) came from routed pins with M2 shapes, such as the scan
+flop's scan-enable pin, that their wire meets in another global-route cell
+than the pin's access points; the router's windows then split the two. The
+ECO clears those nets' wires before its detailed route.
+
 Open (`signoff/pending`, run records in `runs/`):
 
-- The routed ECO (`make eco`) stops on pins without access point (DRT-1231)
-  far from the change and, after retries, leaves shorts (runs flow-09,
-  flow-13, flow-17: three attempts); it is not part of `make signoff`. Run
-  flow-18 leaves it nothing to fix.
+- The ECO reroutes 2,569 nets for a change that touches 22: the access-point
+  analysis (`eco/rfmt_eco_access.py`) clears 2,641 nets, more than the router
+  needs, since it reads only each pin's preferred access point. The goal in
+  `signoff/rfmt_eco.toml` bounds the figure at 2,700.
+- The block has no spare cells, so a change after masks cannot be
+  metal-only (see the specification, "Engineering change orders").
+- `make signoff` as a whole (release 1.2 from a clean checkout, then the ECO)
+  has not run in one call: the ECO's stages, views, sign-off and scripts ran
+  on the build of run flow-20, whose inputs are unchanged.
+- The floorplan check (`make flow-check`) runs on release 1.2's placed
+  database only. The ECO's final database has no channel blockages, and
+  `frozen` holds the ECO to the base's floorplan.
 - Size: 87,561 routed standard cells against the plan's 52,000 (row
   `placed_cells`); with NUM_LANES = 2, the smallest count accepted, one numeric
   lane costs about 26,000 cells.
@@ -160,6 +191,27 @@ Open (`signoff/pending`, run records in `runs/`):
 - The reset assertion path from `core_rst_n` to `csv_tvalid` and
   `col_tready` runs through clear arcs, which static timing does not
   propagate, so it is untimed (see `doc/integration.rst`).
+
+## Release 1.3
+
+Release 1.3 is the ECO of release 1.2. Its release run, `signoff run
+signoff/rfmt_eco.toml --release`, is recorded in run `release-04`. It follows the ECO's stages (run `eco-01`) and its whole
+sign-off (run `signoff-08`) on the routed database of run flow-20.
+
+Release notes:
+
+- Every FP32 NaN prints as `nan`, whatever its sign and payload. Releases
+  1.0 to 1.2 print a NaN with its sign bit set as `-nan`. Every other value
+  prints as before.
+- The change is a functional ECO on the routed database of release 1.2
+  (`make eco`): five gates added in the cones of `negative_q[1]` of each
+  numeric lane, two gates removed, no other cell moved, and the pins, the
+  outline and the clock tree unchanged. Setup at func SS is +30.1 ps and
+  hold at FF +7.9 ps.
+- `views/` and `release/manifest.rst` now hold the ECO's hand-off files;
+  release 1.2's are in `views/release-1.2/` and `release/manifest-1.2.rst`.
+- The routed ECO's DRT-1231 stops of runs flow-09, flow-13 and flow-17 are
+  understood and avoided (see run `eco-01`).
 
 ## Release 1.2
 
