@@ -560,21 +560,25 @@ steps of the base: the GDS dates are cleared and the stored pin-access
 analysis is removed. ``make eco-views`` then writes the hand-off views of the
 ECO database.
 
-The access step is needed because the detailed router's first pass on a
-routed database works in windows of 7 by 7 global-route cells. In each window it takes every routed net whose wire
-meets a pin inside the window, and it stops with DRT-1231 if none of that
-pin's access points lies inside the window. A pin that crosses a window edge
-and is met by its wire on the side without an access point therefore stops
-the route, on a net that the ECO never touched. This happens at pins with
-shapes on a routing layer (M2), such as the scan-enable, scan-in and data pins
-of the SDFHx1 scan flop, which an M2 wire can meet anywhere along the pin. The
-router itself meets M1 pins only at their access points. These were the
-DRT-1231 stops of the earlier ECO attempts (runs flow-09, flow-13 and
-flow-17), and the unchanged routed database of release 1.2 stops the same way
-(run eco-01). The access step runs the router's pin access, finds such pins
-and clears the wires of their nets, keeping the global-route guides, so that
-those nets are routed again. It uses each pin's preferred access point, so it
-also clears some nets that would pass.
+The access step is needed because the detailed router works on a routed
+database in windows of whole global-route cells (seven wide in its first
+passes, at an offset that changes from pass to pass). In each window it takes
+every routed net whose wire meets a pin inside the window, and it stops with
+DRT-1231 if none of that pin's access points lies inside the window. A pin
+that crosses a window edge and is met by its wire on the side without an
+access point therefore stops the route, on a net that the ECO never touched.
+This happens at pins with shapes on a routing layer (M2), such as the
+scan-enable, scan-in, data and clock pins of the SDFHx1 scan flop, which an M2
+wire can meet anywhere along the pin. The router itself meets M1 pins only at
+their access points. These were the DRT-1231 stops of the earlier ECO
+attempts (runs flow-09, flow-13 and flow-17), and the unchanged routed
+database of release 1.2 stops the same way (run eco-01). The access step runs
+the router's pin access, finds every such pin that its wire meets in another
+global-route cell than the pin's preferred access point, and clears the wires
+of their nets, keeping the global-route guides, so that those nets are routed
+again. Since the offset changes, a check of the first pass's windows alone was
+not enough (run eco-01, attempt 1). The step reads only the preferred access
+point, so it also clears some nets that would pass.
 
 Sign-off
 ~~~~~~~~
