@@ -336,6 +336,14 @@ reports, and each record gives the commit that it ran on.
      - 
      - 0
      - 13,212
+   * - ``release-04`` (--release of the ECO configuration, commit eb50716)
+     - SIGNOFF PASS, 31 checks; release 1.3
+     - +30.1
+     - 0
+     - +7.9
+     - 
+     - 0
+     - 13,212
 
 Slack is for ``core_clk`` at the slow corner with ideal clocks, 30 ps of
 uncertainty and 5% derates, unless the row says otherwise. Hold is at the
