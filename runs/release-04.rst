@@ -30,7 +30,11 @@ the same synthesized cells, the same patch file, the same placed database
 (SHA-256 e9bcf54a...), the same 2,641 cleared nets and the same route (11,473,
 1,093, 552, 33, 3, 3 and 0 violations in its passes, 3,009 s on a loaded
 machine). Its routed and filled database ``6_1_fill.odb`` has the same
-SHA-256 as run eco-01's (062e6713...).
+SHA-256 as run eco-01's (062e6713...), and after ``make eco-final`` so do the
+final database (3cf18176...), the GDS (c10ec71e...) and the netlist of the
+views (74610d25...), as listed in ``release/manifest.rst``. The clone's other
+views, its sign-off and its scripts were still running when this record was
+written and are not recorded.
 
 Worst paths of the signed-off ECO database
 ------------------------------------------

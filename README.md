@@ -181,9 +181,10 @@ Open (`signoff/pending`, run records in `runs/`):
 - `make signoff` as a whole (release 1.2 from a clean checkout, then the ECO)
   has not run in one call. Release 1.2's part is unchanged since runs flow-20
   and signoff-07. The ECO's part, `make signoff-eco`, ran in a clean clone
-  with run flow-20's build copied in, and its routed database came out
-  byte for byte that of run eco-01 (run release-04); that clone's views and
-  sign-off had not finished when this was written.
+  with run flow-20's build copied in, and its final database, GDS and
+  netlist came out byte for byte those of `release/manifest.rst` (run
+  release-04); that clone's other views and its sign-off had not finished
+  when this was written.
 - The floorplan check (`make flow-check`) runs on release 1.2's placed
   database only. The ECO's final database has no channel blockages, and
   `frozen` holds the ECO to the base's floorplan.
