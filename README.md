@@ -76,9 +76,9 @@ bad-input check, the ECO configuration's function checks on the patched copy
 bench failing on the frozen RTL, the cone search stopping on two equal
 netlists, and `signoff run signoff/rfmt.toml --early` on the placed
 database. The independent steps run side by side, so the flow through
-global placement (about 22 minutes alone) sets CI's length, about 30
-minutes in all; a rehearsal on a clean clone with an empty `HOME` passed 12
-of 12 steps.
+global placement (1,279 s) sets CI's length: a rehearsal on a clean clone
+of commit 967a4dd with an empty `HOME` passed 12 of 12 steps in about 1,530 s.
+The aim of 20 minutes is not met, since the flow step alone takes 21 minutes.
 
 | Command | What it does |
 |---|---|
