@@ -32,9 +32,17 @@ the same synthesized cells, the same patch file, the same placed database
 machine). Its routed and filled database ``6_1_fill.odb`` has the same
 SHA-256 as run eco-01's (062e6713...), and after ``make eco-final`` so do the
 final database (3cf18176...), the GDS (c10ec71e...) and the netlist of the
-views (74610d25...), as listed in ``release/manifest.rst``. The clone's other
-views, its sign-off and its scripts were still running when this record was
-written and are not recorded.
+views (74610d25...), as listed in ``release/manifest.rst``. The clone's views
+equal the committed ones (``rebuilt`` 9 of 9), and its whole ``signoff run
+signoff/rfmt_eco.toml`` passed 30 checks with every figure equal to run
+signoff-08. Its one failure was ``record``, since the clone's commit 02fd3af
+predates the rows of ``rfmt_eco`` in ``runs/signoff.csv``::
+
+   error run: runs/signoff.csv has no row for rfmt_eco: run once with --record, and commit it
+   SIGNOFF FAIL rfmt_eco (not signed off): 30 passed; failed: record; not applicable: antenna, levels, faults
+
+The clone's project scripts on the ECO were stopped unfinished at the end of
+the session and are not recorded.
 
 Worst paths of the signed-off ECO database
 ------------------------------------------

@@ -182,9 +182,11 @@ Open (`signoff/pending`, run records in `runs/`):
   has not run in one call. Release 1.2's part is unchanged since runs flow-20
   and signoff-07. The ECO's part, `make signoff-eco`, ran in a clean clone
   with run flow-20's build copied in, and its final database, GDS and
-  netlist came out byte for byte those of `release/manifest.rst` (run
-  release-04); that clone's other views and its sign-off had not finished
-  when this was written.
+  netlist came out byte for byte those of `release/manifest.rst`, its views
+  equal the committed ones, and its sign-off passed 30 checks with the
+  figures of run signoff-08, failing only `record` because that commit
+  predates the ECO's rows in `runs/signoff.csv` (run release-04). Its project
+  scripts were not run to the end.
 - The floorplan check (`make flow-check`) runs on release 1.2's placed
   database only. The ECO's final database has no channel blockages, and
   `frozen` holds the ECO to the base's floorplan.
