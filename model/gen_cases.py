@@ -20,7 +20,7 @@ MAX_FILE_LINES = 20000
 MAX_FOLDER_BYTES = 8 * 1024 * 1024
 
 CASE_NAMES = ["types", "strings", "nulls", "shapes", "malformed", "workload", "review_r2",
-              "review_r3", "review_r4", "reuse_r14", "crlf", "random"]
+              "review_r3", "review_r4", "reuse_r14", "crlf", "random", "nan"]
 
 
 class Ones:
@@ -368,6 +368,52 @@ def case_types():
     for rows in (1, 5, 13):
         group = [Column(col.type, col.values[:rows], 0, col.scale) for col in columns[:9]]
         case.add(Batch(rows, group))
+    return case
+
+
+def nan_words(rng):
+    """NaNs of both signs, negative first, quiet and signalling, with the payload extremes."""
+    payloads = [0x400000, 0x000001, 0x7FFFFF, 0x3FFFFF, 0x400001, 0x200000]
+    payloads += [rng.randint(1, 0x7FFFFF) for _ in range(4)]
+    return [sign | 0x7F800000 | payload for payload in payloads for sign in (0x80000000, 0)]
+
+
+def case_nan():
+    rng = random.Random(1313)
+    case = Case("nan")
+    nans = nan_words(rng)
+    neighbours = [0xFF800000, 0x7F800000, 0xFF7FFFFF, 0x7F7FFFFF, 0xFF7FFFFE, 0x7F7FFFFE,
+                  0x80000000, 0x00000000, 0xBF800000, 0x3F800000, 0x80000001, 0x00000001,
+                  0x807FFFFF, 0x007FFFFF]
+    pool = nans + neighbours
+
+    # Rotate the pool through four FP32 columns, two for each numeric lane
+    case.add(Batch(64, [Column(TYPE_FP32, [pool[(r + 9 * c) % len(pool)] for r in range(64)])
+                        for c in range(4)]))
+
+    # Place FP32 columns first, last and between other types, with null NaNs
+    rows = 17
+    heap = Heap()
+    names = [heap.put(random_text(rng, rng.randint(0, 6))) for _ in range(rows)]
+    fp32 = []
+    for c in range(4):
+        values = fit(rng.sample(pool, len(pool)), rows, rng)
+        fp32.append(column(TYPE_FP32, [None if (r + c) % 7 == 3 else value
+                                       for r, value in enumerate(values)], null_word=0xFFC00000))
+    case.add(Batch(rows, [
+        fp32[0],
+        column(TYPE_STRING, names),
+        fp32[1],
+        column(TYPE_INT32, [r - 8 for r in range(rows)]),
+        fp32[2],
+        column(TYPE_DATE, [rng.randint(rm.DATE_MIN, rm.DATE_MAX) for _ in range(rows)]),
+        fp32[3],
+    ], heap.bytes()))
+
+    # Fill every column position with a NaN, and send one alone
+    case.add(Batch(2, [Column(TYPE_FP32, [nans[c % len(nans)], nans[(c + 5) % len(nans)]])
+                       for c in range(24)]))
+    case.add(Batch(1, [Column(TYPE_FP32, [0xFFFFFFFF])]))
     return case
 
 
@@ -802,6 +848,7 @@ CASES = {
     "reuse_r14": case_reuse_r14,
     "crlf": case_crlf,
     "random": case_random,
+    "nan": case_nan,
 }
 
 

@@ -325,10 +325,9 @@ def format_date(word):
 
 def format_fp32(word):
     word &= MASK32
-    negative = word >> 31
-    # Map NaN by its sign bit, because Python prints every NaN as "nan".
+    # Every NaN is "nan", although glibc prints "-nan" for a set sign bit
     if (word >> 23) & 0xFF == 0xFF and word & 0x7FFFFF:
-        return "-nan" if negative else "nan"
+        return "nan"
     return "%.9g" % struct.unpack("<f", word.to_bytes(4, "little"))[0]
 
 

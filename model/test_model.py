@@ -22,6 +22,7 @@ from rfmt_model import (TYPE_DATE, TYPE_DECIMAL, TYPE_FP32, TYPE_INT32, TYPE_STR
 
 FP32_PRINTF_C = """\
 /* FP32 printf reference, written by model/test_model.py */
+#include <math.h>
 #include <stdint.h>
 #include <stdio.h>
 #include <string.h>
@@ -33,7 +34,10 @@ int main(void)
 
     while (fread(&word, sizeof word, 1, stdin) == 1) {
         memcpy(&value, &word, sizeof value);
-        printf("%.9g\\n", value);
+        if (isnan(value))
+            puts("nan");
+        else
+            printf("%.9g\\n", value);
     }
     return 0;
 }
@@ -118,8 +122,8 @@ def test_date_against_datetime():
     (0xFF800000, "-inf"),
     (0x7FC00000, "nan"),
     (0x7F800001, "nan"),
-    (0xFFC00001, "-nan"),
-    (0xFFFFFFFF, "-nan"),
+    (0xFFC00001, "nan"),
+    (0xFFFFFFFF, "nan"),
     (0x3F800000, "1"),
     (0x3DCCCCCD, "0.100000001"),
     (0x38D1B717, "9.99999975e-05"),
@@ -132,6 +136,24 @@ def test_date_against_datetime():
     (0x3F000000, "0.5"),
 ])
 def test_fp32_text(word, text):
+    assert rm.format_fp32(word) == text
+
+
+@pytest.mark.parametrize("sign", [0x80000000, 0])
+@pytest.mark.parametrize("payload", [0x000001, 0x200000, 0x3FFFFF, 0x400000, 0x400001, 0x7FFFFF])
+def test_fp32_nan_text(sign, payload):
+    assert rm.format_fp32(sign | 0x7F800000 | payload) == "nan"
+
+
+@pytest.mark.parametrize("word, text", [
+    (0x7F800000, "inf"),
+    (0xFF800000, "-inf"),
+    (0x7F7FFFFF, "3.40282347e+38"),
+    (0xFF7FFFFF, "-3.40282347e+38"),
+    (0xFF7FFFFE, "-3.40282326e+38"),
+    (0x807FFFFF, "-1.17549421e-38"),
+])
+def test_fp32_beside_nan_text(word, text):
     assert rm.format_fp32(word) == text
 
 
@@ -215,10 +237,10 @@ def small_batch():
 def test_batch_text():
     assert rm.format_batch(small_batch()) == (
         b'1,"a""b",0.05,,0.5\n'
-        b'-7,,-1.00,0000-01-01,-nan\n')
+        b'-7,,-1.00,0000-01-01,nan\n')
     assert rm.format_batch(small_batch(), delim=0x3B, crlf=True) == (
         b'1;"a""b";0.05;;0.5\r\n'
-        b'-7;;-1.00;0000-01-01;-nan\r\n')
+        b'-7;;-1.00;0000-01-01;nan\r\n')
 
 
 @pytest.mark.parametrize("length, keeps", [
@@ -397,6 +419,43 @@ def test_counters_wrap():
 
 
 # Generated vectors
+
+def is_nan(word):
+    return (word >> 23) & 0xFF == 0xFF and word & 0x7FFFFF != 0
+
+
+def test_nan_case():
+    import gen_cases
+    case = gen_cases.case_nan()
+    _, results, _ = case.run()
+
+    # Collect the columns of every FP32 pattern and check the NaN fields
+    columns = {}
+    nan_fields = 0
+    for (beats, _), result in zip(case.segments, results):
+        batch = rm.parse_batch(beats)
+        for c, col in enumerate(batch.columns):
+            for r, word in enumerate(col.values):
+                if col.type != TYPE_FP32 or col.is_null(r):
+                    continue
+                columns.setdefault(word, set()).add(c)
+                if is_nan(word):
+                    assert rm.format_field(col, r, batch.heap) == b"nan"
+                    nan_fields += 1
+        assert b"-nan" not in result.text
+    nans = [word for word in columns if is_nan(word)]
+    print(f"{nan_fields} NaN fields of {len(nans)} patterns")
+
+    # Both signs of the payload extremes and of the quiet default, and both infinities
+    for payload in (0x000001, 0x3FFFFF, 0x400000, 0x7FFFFF):
+        for sign in (0x80000000, 0):
+            assert sign | 0x7F800000 | payload in nans, hex(sign | payload)
+    assert 0x7F800000 in columns and 0xFF800000 in columns
+
+    # Every NaN in even and odd columns, so that both numeric lanes take it
+    for word in nans:
+        assert {c % 2 for c in columns[word]} == {0, 1}, hex(word)
+
 
 def test_cases_up_to_date(tmp_path):
     import gen_cases

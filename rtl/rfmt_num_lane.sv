@@ -66,9 +66,11 @@ module rfmt_num_lane
       negative_in = 1'b0;
     end
     if (fp_in) begin
-      if (in_value[30:23] == 8'hff)
+      if (in_value[30:23] == 8'hff) begin
         special_in = in_value[22:0] == 23'd0 ? SPECIAL_INF : SPECIAL_NAN;
-      else if (!fp_zero)
+        if (in_value[22:0] != 23'd0)
+          negative_in = 1'b0;
+      end else if (!fp_zero)
         kind_in = KIND_FP;
     end
   end

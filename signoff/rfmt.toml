@@ -68,15 +68,15 @@ what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "registers are word-aligned 32-bit words, so haddr[1:0] select nothing; htrans[0] tells SEQ from NONSEQ and BUSY from IDLE, which the slave treats alike; every writable field (CTRL, DELIM and ERROR.DROP) lies in hwdata[7:0]"
 
-# Hand-off views of release 1.2, committed under views/release-1.2/ and rebuilt by make views
+# Hand-off views, committed under views/ and rebuilt by make views
 [[rebuilt]]
-committed = "views/release-1.2/rfmt_*.sdc"
+committed = "views/rfmt_*.sdc"
 built = "build/views/sdc/rfmt_*.sdc"
 
 [[rebuilt]]
-committed = "views/release-1.2/rfmt.lef"
+committed = "views/rfmt.lef"
 built = "build/views/lef/rfmt.lef"
 
 [[rebuilt]]
-committed = "views/release-1.2/rfmt_*.lib"
+committed = "views/rfmt_*.lib"
 built = "build/views/lib/rfmt_*.lib"

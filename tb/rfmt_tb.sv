@@ -253,6 +253,7 @@ module rfmt_tb;
       "ahb_reset": names = '{"random"};
       "reset_min": names = '{"types", "strings", "nulls", "shapes", "random"};
       "regs":      names = '{"malformed", "types", "shapes"};
+      "types":     names = '{"types", "nan"};
       default:     names = '{test};
     endcase
   endfunction
@@ -1902,7 +1903,11 @@ module rfmt_tb;
 
     if (fail_count == 0)
       case (test_name)
-        "types", "strings", "nulls", "shapes": run_formatting(test_name);
+        "types": begin
+          run_formatting("types");
+          run_formatting("nan");
+        end
+        "strings", "nulls", "shapes", "nan": run_formatting(test_name);
         "malformed":  run_malformed();
         "workload":   run_workload();
         "stalls":     run_stalls();

@@ -188,6 +188,7 @@ int main(int argc, char **argv) {
   uint64_t cycle = 0;
   uint64_t checked = 0;
   uint64_t mismatches = 0;
+  uint64_t nans = 0;
   uint64_t next_progress = PROGRESS_STEP;
   uint64_t total = end - first;
   uint64_t index = first;
@@ -245,6 +246,8 @@ int main(int argc, char **argv) {
         mismatches++;
       }
       checked++;
+      if (f.type == REF_FP32 && (f.value & 0x7f800000u) == 0x7f800000u && (f.value & 0x7fffffu) != 0)
+        nans++;
       if (checked >= next_progress) {
         std::printf("progress %s %" PRIu64 "/%" PRIu64 " mismatches %" PRIu64 "\n", plan.name, checked, total,
                     mismatches);
@@ -258,6 +261,7 @@ int main(int argc, char **argv) {
   }
 
   double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
+  std::printf("NANS %s first %" PRIu64 " end %" PRIu64 " nans %" PRIu64 "\n", plan.name, first, end, nans);
   std::printf("RESULT %s first %" PRIu64 " end %" PRIu64 " checked %" PRIu64 " mismatches %" PRIu64 " seconds %.1f\n",
               plan.name, first, end, checked, mismatches, seconds);
   lane->final();

@@ -1,5 +1,6 @@
 /* Reference text of numeric fields */
 
+#include <math.h>
 #include <stdio.h>
 #include <string.h>
 #include "reference.h"
@@ -97,6 +98,9 @@ int rfmt_reference(int type, int scale, uint32_t value, char *text)
     return write_int32(signed_value, text);
   case REF_FP32:
     memcpy(&single, &value, sizeof single);
+    /* glibc prints -nan for a set sign bit, but every NaN field is nan */
+    if (isnan(single))
+      return snprintf(text, 32, "nan");
     return snprintf(text, 32, "%.9g", (double)single);
   default:
     return write_int32(signed_value, text);
