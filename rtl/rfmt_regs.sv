@@ -179,7 +179,7 @@ module rfmt_regs
   // Connect the core-side half
 
   logic         snap_req;
-  logic [132:0] snap_hold;
+  logic [133:0] snap_hold;
   logic         snap_ack_q;
 
   rfmt_regs_core u_core (
@@ -208,8 +208,10 @@ module rfmt_regs
 
   logic         snap_req_sync;
   logic         snap_capture;
+  logic         snap_take;
+  logic         snap_fresh_q;
   logic         snap_clk;
-  logic [132:0] snap_q;
+  logic [133:0] snap_q;
   logic [31:0]  prev_dropped_q;
   logic         snap_captured_q;
   logic         snap_armed_q;
@@ -224,14 +226,22 @@ module rfmt_regs
   // Capture once per request, in the cycle after the synchronized rise
   assign snap_capture = snap_req_sync & ~snap_ack_q;
 
+  // Acknowledge but discard the first request after hresetn.
+  // The core may have loaded it before or during the reset, so it can be older than any read may see.
+  assign snap_take = snap_capture & snap_fresh_q;
+
   always_ff @(posedge hclk) begin
     if (rst) begin
       snap_ack_q      <= 1'b0;
+      snap_fresh_q    <= 1'b0;
       snap_captured_q <= 1'b0;
       snap_armed_q    <= 1'b0;
     end else begin
       snap_ack_q      <= snap_req_sync;
-      snap_captured_q <= snap_capture;
+      snap_captured_q <= snap_take;
+      if (snap_capture) begin
+        snap_fresh_q <= 1'b1;
+      end
       if (snap_captured_q) begin
         snap_armed_q <= 1'b1;
       end
@@ -240,7 +250,7 @@ module rfmt_regs
 
   rfmt_clock_gate u_snap_gate (
     .clk     (hclk),
-    .en      (snap_capture),
+    .en      (snap_take),
     .rst     (rst),
     .test_en (test_en),
     .gclk    (snap_clk)
@@ -267,6 +277,7 @@ module rfmt_regs
   logic [2:0]  snap_cause;
   logic        snap_idle;
   logic        snap_ready;
+  logic        snap_lost;
 
   assign snap_batches = snap_q[31:0];
   assign snap_dropped = snap_q[63:32];
@@ -275,6 +286,7 @@ module rfmt_regs
   assign snap_cause   = snap_q[130:128];
   assign snap_idle    = snap_q[131];
   assign snap_ready   = snap_q[132];
+  assign snap_lost    = snap_q[133];
 
   // Track ERROR.DROP
 
@@ -283,7 +295,8 @@ module rfmt_regs
 
   // Compare one cycle after the capture, against the snapshot before it.
   // The first snapshot after hresetn only sets the reference, so a reset of the bus alone never raises DROP.
-  assign drop_set = snap_captured_q & snap_armed_q & (snap_dropped != prev_dropped_q);
+  // A count that a core reset cleared before any snapshot carried it arrives as the lost flag.
+  assign drop_set = snap_captured_q & snap_armed_q & ((snap_dropped != prev_dropped_q) | snap_lost);
 
   always_ff @(posedge hclk) begin
     if (rst) begin

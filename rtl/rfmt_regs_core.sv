@@ -27,7 +27,7 @@ module rfmt_regs_core
 
   // snapshot crossing, core to hclk
   output logic         snap_req,
-  output logic [132:0] snap_hold,
+  output logic [133:0] snap_hold,
   input  logic         snap_ack
 );
 
@@ -48,23 +48,34 @@ module rfmt_regs_core
     .q   (cfg_req_sync)
   );
 
+  logic cfg_take;
+  logic cfg_fresh_q;
+
   // Capture once per request, in the cycle after the synchronized rise
   assign cfg_capture = cfg_req_sync & ~cfg_ack_q;
+
+  // Acknowledge but discard the first request after a core reset.
+  // The hclk side may have loaded it before or during the reset, and only its successor holds later writes.
+  assign cfg_take = cfg_capture & cfg_fresh_q;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       cfg_ack_q   <= 1'b0;
+      cfg_fresh_q <= 1'b0;
       cfg_valid_q <= 1'b0;
     end else begin
       cfg_ack_q <= cfg_req_sync;
       if (cfg_capture) begin
+        cfg_fresh_q <= 1'b1;
+      end
+      if (cfg_take) begin
         cfg_valid_q <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (cfg_capture) begin
+    if (cfg_take) begin
       cfg_crlf_q   <= cfg_hold[9];
       cfg_enable_q <= cfg_hold[8];
       cfg_delim_q  <= cfg_hold[7:0];
@@ -167,14 +178,29 @@ module rfmt_regs_core
     end
   end
 
+  logic         snap_ack_sync;
+  logic         snap_req_q;
+
+  // Keep a drop count that a core reset clears until a snapshot carries it.
+  // This flag has no reset, so that it survives core_rst. It is cleared when the hclk side
+  // acknowledges a snapshot loaded after the reset, and that side discards the first
+  // snapshot after hresetn, which covers its unknown value at power-up.
+  logic drop_lost_q;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      drop_lost_q <= drop_lost_q | (|dropped_q);
+    end else if (snap_req_q & snap_ack_sync) begin
+      drop_lost_q <= 1'b0;
+    end
+  end
+
   // Send the snapshot
 
-  logic         snap_ack_sync;
   logic         snap_load;
   logic         snap_load_q;
-  logic         snap_req_q;
   logic         snap_clk;
-  logic [132:0] snap_hold_q;
+  logic [133:0] snap_hold_q;
 
   rfmt_sync u_snap_ack_sync (
     .clk (core_clk),
@@ -197,7 +223,7 @@ module rfmt_regs_core
   );
 
   always_ff @(posedge snap_clk) begin
-    snap_hold_q <= {cfg_valid_q, idle_q, cause_q, words_q, rows_q, dropped_q, batches_q};
+    snap_hold_q <= {drop_lost_q, cfg_valid_q, idle_q, cause_q, words_q, rows_q, dropped_q, batches_q};
   end
 
   // Raise the request one cycle after the load

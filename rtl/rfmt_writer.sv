@@ -631,16 +631,20 @@ module rfmt_writer
   // Ready is registered, so beats can still arrive at this edge and the next one
   // after it falls, and the queue keeps room for both. Ahead of a header, ready
   // waits until the previous batch has closed and a set, the descriptor register
-  // and the configuration allow a new one.
+  // and the configuration allow a new one. A beat taken at this edge with
+  // col_tlast ends its batch wherever the header put the end, so the beat after
+  // it may be a header even when the parser cannot foresee it.
 
   logic room_ok;
   logic header_ok;
+  logic last_taken;
   logic header_possible;
 
   assign room_ok         = ({1'b0, count_next} + {2'd0, ready_q}) <= 3'd2;
   assign header_ok       = cfg_valid && cfg_enable && !(&busy) && (ex_state == EX_IDLE) &&
                            (count == 2'd0) && !beat_valid && !batch_valid_q && !check_busy;
-  assign header_possible = header_next || (ready_q && final_next);
+  assign last_taken      = ready_q && col_tvalid && col_tlast;
+  assign header_possible = header_next || (ready_q && final_next) || last_taken;
 
   always_ff @(posedge clk) begin
     if (rst)
