@@ -84,7 +84,9 @@ Ports
      - in
      - 1
      - 
-     - Fabric clock, 400 MHz, asynchronous to ``core_clk``.
+     - Fabric clock, 400 MHz, asynchronous to ``core_clk``. It may stop
+       between AHB transfers. The core keeps formatting with the
+       configuration it holds.
    * - ``hresetn``
      - in
      - 1
@@ -169,6 +171,10 @@ ready for one cycle. The AHB controls feed the ``ahb_hreadyout`` and
 ``ahb_hresp`` registers directly, because the slave must insert a wait state in
 the data phase that follows a read's address phase and no wait state after an
 IDLE transfer.
+
+The bounds in this document that count cycles of both clocks hold for
+``core_clk`` up to 1.0 GHz and ``hclk`` up to 400 MHz, with ``hclk`` at least
+one sixteenth of the ``core_clk`` frequency.
 
 Batch format
 ------------
@@ -335,17 +341,23 @@ Flow control and throughput
 ``col_tready`` is low while the core is in reset, until the core has received
 its configuration after reset, while ``CTRL.ENABLE`` is 0 between batches, and
 while both staging sets hold batches that are still being formatted. It can
-also drop for a few cycles inside a batch while the block writes the staging
-memories (null bitmaps, heap bytes and string checks). The block never needs
+also drop inside a batch, for up to 8 cycles at a time, while the block writes
+the staging memories (null bitmaps, heap bytes and string checks). The block never needs
 ``col_tvalid`` to stay high.
 
 ``csv_tready`` may drop at any time for any number of cycles. Once
 ``csv_tvalid`` is high, the word and ``csv_tvalid`` stay unchanged until it is
 taken.
 
-A batch of 16 rows or more whose fields are numeric and at most nine
-characters long leaves at one row every ``ceil(C / NUM_LANES)`` cycles when
-``csv_tready`` is high, so a 12-column row takes four cycles with three lanes.
+With ``NUM_LANES`` = 2, a batch of 16 rows or more whose fields are numeric
+and at most nine characters long leaves at one row every ``ceil(C / 2)``
+cycles when ``csv_tready`` is high, so a 12-column row takes six cycles. The
+rate of other lane counts is not specified. The rate holds from a batch's
+first word to its last. Back to back, a batch can take up to 3 cycles more.
+
+The string lane gives 16 bytes of quoted text a cycle, so a string field of
+``t`` bytes of text, quotes included, takes at most ``ceil(t / 16) + 1``
+cycles.
 
 Registers
 ---------
@@ -380,14 +392,15 @@ response. Bits outside the listed fields read as 0 and ignore writes.
      - 0x0000_0000
      - ``[0]`` READY: the core is out of reset and holds a configuration.
        ``[1]`` IDLE: no batch is being received or formatted and no CSV word
-       is waiting.
+       is waiting. It shows the block up to 8 ``core_clk`` cycles before the
+       cycle of the snapshot.
    * - 0x00C
      - ``ERROR``
      - RW1C, RO
      - 0x0000_0000
      - ``[0]`` DROP (RW1C): a batch was dropped since the bit was last
-       cleared. ``[6:4]`` CAUSE (RO): code of the last dropped batch, 0 before
-       any.
+       cleared. ``[6:4]`` CAUSE (RO): code of the last dropped batch, 0 after a
+       core reset until the next drop.
    * - 0x010
      - ``BATCHES``
      - RO
@@ -414,15 +427,25 @@ response. Bits outside the listed fields read as 0 and ignore writes.
      - 0x5246_000N
      - ``[3:0]`` ``NUM_LANES``. ``[31:16]`` 0x5246.
 
-The counters wrap at 2^32 and are cleared only by a core reset. ``STATUS``,
-``CAUSE`` and the counters are a snapshot that the core sends continuously.
-All of them come from the same core clock cycle, and a snapshot is at most 64
-``core_clk`` cycles plus 8 ``hclk`` cycles old when it is read. A read never
-counts a CSV word taken, or a batch whose last beat is accepted, less than 6
-``hclk`` cycles before the end of its data phase. ``DROP`` is set when a
-snapshot shows a ``DROPPED`` count that differs from the one before. The first
-snapshot after ``hresetn`` only sets the reference, and the snapshot that
-follows a core reset sets ``DROP`` if ``DROPPED`` was not 0.
+The counters wrap at 2^32 and are cleared only by a core reset. A batch
+counts in ``BATCHES`` and ``ROWS``, and a malformed batch in ``DROPPED``,
+within 16 ``core_clk`` cycles after its last beat, or for cause 1 its header
+and for cause 3 the last beat that the header implies.
+
+``STATUS``, ``CAUSE`` and the counters are a snapshot that the core sends
+continuously. All of them come from the same core clock cycle, and a snapshot
+is at most 64 ``core_clk`` cycles plus 8 ``hclk`` cycles old when it is read.
+A read never counts a CSV word taken, or a batch whose last beat is accepted,
+less than 4 ``core_clk`` cycles plus 4 ``hclk`` cycles before the end of its
+data phase. After ``hresetn``, ``STATUS``, ``CAUSE`` and the counters read 0
+until the first snapshot arrives, within 64 ``core_clk`` cycles plus 8
+``hclk`` cycles.
+
+``DROP`` is set when a snapshot shows a ``DROPPED`` count that differs from
+the one before. The first snapshot after ``hresetn`` only sets the reference,
+so a drop less than 64 ``core_clk`` cycles plus 8 ``hclk`` cycles after the
+release of ``hresetn`` may leave ``DROP`` clear. The snapshot that follows a
+core reset sets ``DROP`` if ``DROPPED`` was not 0.
 
 AHB-Lite timing
 ~~~~~~~~~~~~~~~
@@ -438,8 +461,9 @@ AHB-Lite timing
      - No wait state, OKAY. The register takes the data one cycle after the
        data phase.
    * - Read, word
-     - One wait state, OKAY. A read that directly follows a write gets two
-       wait states and returns the written value.
+     - One wait state, OKAY. A read whose address phase is in the data
+       phase of a write gets two wait states and returns the written value.
+       After a write with an ERROR response it gets one.
    * - Any transfer with ``ahb_hsize`` other than 2
      - Two-cycle ERROR response. A write is not performed.
 
@@ -479,7 +503,9 @@ while it is in reset.
        core has received the configuration, within 64 ``core_clk`` cycles
        plus 8 ``hclk`` cycles. It is low at the first eight rising
        ``core_clk`` edges after the release, so the first beat can be
-       accepted at the ninth.
+       accepted at the ninth. The first beat accepted after the release is
+       a header, so the column-stream master starts again with a whole
+       batch.
    * - ``hresetn``
      - 4 ``hclk`` cycles and 16 ``core_clk`` cycles, both clocks running
      - ``CTRL``, ``DELIM`` and ``ERROR`` take their reset values, which are

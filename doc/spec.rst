@@ -114,9 +114,10 @@ modulo 32. It is the one loop that must close in a cycle, so its inputs
 byte rotation and merge are pipelined behind it. The last word of a batch
 leaves with ``csv_tlast`` and the offset returns to 0.
 
-Three numeric fields of at most nine characters and their delimiters are at
-most 30 bytes, so a 12-column numeric row leaves every four cycles with three
-lanes. The rate holds for batches of 16 rows or more.
+With ``NUM_LANES`` = 2, two numeric fields of at most nine characters and
+their delimiters are at most 20 bytes, so a 12-column numeric row leaves every
+six cycles. The rate holds for batches of 16 rows or more. The rate of other
+lane counts is not specified.
 
 Unit contracts
 --------------
