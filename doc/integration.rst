@@ -166,6 +166,7 @@ every port has 4.0 ns in and out of the 10 ns period of its own clock, and
 
 Note the inputs that are not captured in a register first. ``csv_tready``
 drives the load enable of the output register and its skid entry directly,
+``col_tvalid`` and ``col_tlast`` also feed the ``col_tready`` register,
 and ``ahb_hsel``, ``ahb_htrans``, ``ahb_hready``, ``ahb_hsize`` and
 ``ahb_hwrite`` feed the ``ahb_hreadyout`` and ``ahb_hresp`` registers
 directly. ``csv_tvalid`` and ``col_tready`` each pass one AND gate after their

@@ -163,11 +163,14 @@ Ports
      - 
      - Chain outputs.
 
-Every input except ``csv_tready`` and the five AHB address-phase controls
-(``ahb_hsel``, ``ahb_htrans``, ``ahb_hready``, ``ahb_hsize``, ``ahb_hwrite``)
-is captured in a register before any other logic. ``csv_tready`` enables the output register
-directly, so that a word is neither lost nor sent twice when the DMA drops
-ready for one cycle. The AHB controls feed the ``ahb_hreadyout`` and
+Every input except ``csv_tready``, ``col_tvalid``, ``col_tlast`` and the five
+AHB address-phase controls (``ahb_hsel``, ``ahb_htrans``, ``ahb_hready``,
+``ahb_hsize``, ``ahb_hwrite``) is captured in a register before any other
+logic. ``csv_tready`` enables the output register directly, so that a word is
+neither lost nor sent twice when the DMA drops ready for one cycle.
+``col_tvalid`` and ``col_tlast`` also feed the ``col_tready`` register, so
+that a beat with ``col_tlast`` holds the next beat back until a new batch may
+start, wherever the batch ends. The AHB controls feed the ``ahb_hreadyout`` and
 ``ahb_hresp`` registers directly, because the slave must insert a wait state in
 the data phase that follows a read's address phase and no wait state after an
 IDLE transfer.
@@ -515,9 +518,14 @@ while it is in reset.
 
 The minimum lengths cover the reset synchronizer and tree of the core
 (four ``core_clk`` cycles) and the other domain's two-flop synchronizer and
-capture (three cycles of its clock), so that both halves of every crossing are
-idle when a reset ends. A reset of one domain alone never leaves the other
-holding a mix of old and new configuration or counter bits.
+capture (three cycles of its clock). A transfer that the other domain started
+before the reset can still be pending when the reset ends, so after its own
+reset each side discards the first configuration or snapshot that it receives.
+The core uses only a configuration loaded after the release of
+``core_rst_n``, so a write made during a core reset applies to the first batch
+after it. A read returns only a snapshot loaded after the release of
+``hresetn``. A reset of one domain alone never leaves the other holding a mix
+of old and new configuration or counter bits.
 
 Outcomes of meeting requests
 ----------------------------

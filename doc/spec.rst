@@ -190,7 +190,8 @@ array of ``N`` entries of ``W`` bits, flattened in ports as ``N*W`` bits with
 entry ``n`` at ``[n*W +: W]``.
 
 ``rfmt_writer``: ``clk``, ``rst``; ``col_tdata[255:0]``, ``col_tvalid``,
-``col_tlast`` (raw ports, captured inside), ``col_tready`` (registered);
+``col_tlast`` (raw ports, captured inside, and the last two also into the
+ready register), ``col_tready`` (registered);
 ``cfg_valid``, ``cfg_enable``, ``cfg_crlf``, ``cfg_delim[7:0]``;
 bank writes ``bank_we[2:0]``, ``bank_waddr[3x8]``, ``bank_wdata[3x64]`` and
 ``fill_set`` (the set that the writes go to); null store writes ``null_we``,
@@ -299,6 +300,17 @@ reset is sampled by some flops of an edge and missed by others, the request
 cannot rise in that cycle, and one cycle later the reset holds every flop, so
 the data that the other side may be capturing stays unchanged. The receiving
 side captures the data in the cycle after its synchronized request rises.
+
+A request can stay pending through a reset of the receiving side, since its
+acknowledge is held low, so its data may be older than the reset. After its
+own reset the receiving side therefore acknowledges the first request and
+discards its data. The core sets ``cfg_valid`` only from a configuration
+loaded after its release, and a read returns only a snapshot loaded after the
+release of ``hresetn``. A ``DROPPED`` count that a core reset clears before
+any snapshot carries it sets a core flag that the reset does not clear. The
+next snapshot carries the flag, which sets ``ERROR.DROP``, and the flag clears
+when that snapshot is acknowledged. Its value at power-up reaches only the
+first snapshot after ``hresetn``, which is discarded.
 
 Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of 1.0 ns
 with ``set_false_path -hold``, and so, in ``func``, is ``core_rst_n`` into the
@@ -500,115 +512,34 @@ run rtl-01).
 Engineering change orders
 -------------------------
 
-A change to the function after release is made as a functional engineering
-change order (ECO) on the routed database of the last release, not as a new
-implementation. The frozen sources (``rtl/``, ``tb/``, ``model/``,
-``tests/cases/``, ``constraints/`` and ``flow/``) are not edited, so ``make``
-still rebuilds the base release byte for byte. Release 1.3 is an ECO on the
-routed database of release 1.2 (commit 8d649ad). It changes how a NaN prints
-(Seram-RFMT interface, section Field text). The numeric lane's stage-1
-classification clears the sign of a NaN, and only the next state of
-``negative_q[1]`` in each numeric lane (``g_lane[0]`` and ``g_lane[1]``)
-changes.
+A change to the function of a routed release can be made as a functional
+engineering change order (ECO) on its routed database, with the sources left
+as they are, so that ``make`` still rebuilds the base. Release 1.3 was made
+that way from release 1.2. Its patch, stages and sign-off configuration are
+kept under ``eco/`` (``eco/nan.patch``, ``eco/eco.mk``, ``eco/eco_patch.mk``,
+``eco/eco_signoff.mk`` and ``eco/rfmt_eco.toml``) and run at commit 54a5817,
+outside the build and CI. The stages copy the changed cones from a
+resynthesized netlist, place the new cells with every other cell locked, and
+route the changed nets again. Release 1.4 changes the register file and the
+writer in several places and adds registers, so it is a new implementation of
+the sources, which hold the NaN change of release 1.3 as well.
 
-Patch
-~~~~~
-
-You write the change as one patch under ``eco/``, against the frozen sources.
-It holds the RTL, the model, the bench and the regenerated vectors. For
-release 1.3 this is ``eco/nan.patch``. ``make eco-src`` copies the RTL, bench,
-model and tests to ``build/eco/src``, applies the patch to the copy and writes
-the copy's design description. It stops unless the patch applies without
-offset or fuzz. Every later step reads the copy.
-
-Implementation
-~~~~~~~~~~~~~~
-
-``make eco`` builds the ECO database in the stages below, each a make target.
-
-``eco-synth`` synthesizes the patched copy with the frozen synthesis script.
-Its netlist is the synthesized netlist that the ECO's sign-off configuration
-names.
-
-``eco-cones`` compares the synthesized netlists of the base and the patched
-copy. It simulates both on shared random patterns at every register output and
-input port, with some blocks of patterns sparse and some dense, and finds the
-endpoints (register, clock gate and memory inputs, output ports) whose
-function changes. From each one it walks the patched netlist back to nets that
-the base already has, and the cells on the way are the ones to copy. Registers
-keep their names between the two netlists, while gate and net names differ.
-The six registers that synthesis leaves unnamed are matched by their named
-inputs. The simulation only chooses the cut, because sign-off's equivalence
-check later proves the ECO netlist against the patched netlist. A change at an
-output port stops the stage, since only register and memory inputs are
-rewired.
-
-``eco-apply`` opens the final database of the base and removes the fill. It
-creates the copied cells and connects them to the base's nets, through the
-base's buffers where the floorplan removed a synthesis buffer. Each changed
-register input moves to its new cone, and the gates left without a load are
-swept. Each new cell is placed at the centre of the cells it connects to and
-legalized with every other cell locked. The wires of every net whose pins
-changed are cleared, and an incremental global route gives them new guides.
-
-``eco-route`` first runs the access step described below
-(``eco/rfmt_eco_access.py``) and then ``eco/rfmt_eco_route.tcl``, which routes
-the cleared nets in detail, fills the rows again and connects the supplies of
-the new cells. It fails if any routing violation or unrouted net is left.
-
-``eco-final`` runs the flow's final report and GDS steps and the finishing
-steps of the base: the GDS dates are cleared and the stored pin-access
-analysis is removed. ``make eco-views`` then writes the hand-off views of the
-ECO database.
-
-The access step is needed because the detailed router works on a routed
-database in windows of whole global-route cells (seven wide in its first
-passes, at an offset that changes from pass to pass). In each window it takes
-every routed net whose wire meets a pin inside the window, and it stops with
-DRT-1231 if none of that pin's access points lies inside the window. A pin
-that crosses a window edge and is met by its wire on the side without an
-access point therefore stops the route, on a net that the ECO never touched.
-This happens at pins with shapes on a routing layer (M2), such as the
-scan-enable, scan-in, data and clock pins of the SDFHx1 scan flop, which an M2
-wire can meet anywhere along the pin. The router itself meets M1 pins only at
-their access points. These were the DRT-1231 stops of the earlier ECO
-attempts (runs flow-09, flow-13 and flow-17), and the unchanged routed
-database of release 1.2 stops the same way (run eco-01). The access step runs
-the router's pin access, finds every such pin that its wire meets in another
-global-route cell than the pin's preferred access point, and clears the wires
-of their nets, keeping the global-route guides, so that those nets are routed
-again. Since the offset changes, a check of the first pass's windows alone was
-not enough (run eco-01, attempt 1). The step reads only the preferred access
-point, so it also clears some nets that would pass.
-
-Sign-off
-~~~~~~~~
-
-The ECO has its own sign-off configuration, ``signoff/rfmt_eco.toml``, which
-includes the same locked limits as the base. Its ``[frozen]`` table starts
-from the final database of the base and keeps the ports, pins, pin order,
-outline, clock tree and placement. The gates that the sweep removes are listed
-under ``except`` with the reason. The goals bound the cells added, removed,
-resized and moved and the nets rerouted. The ``equiv`` check compares the ECO
-netlist with the resynthesized patched RTL, the ``rtl`` check reads the
-patched RTL, and the bench, mutants and coverage run on the patched copy.
-
-``make signoff`` builds release 1.2 and then the ECO, runs ``signoff run`` on
-both configurations and the project's scripts on both databases, and fails if
-either release fails.
-
-An ECO takes a patched copy, one synthesis, one database session that copies
-and places the cones, a pin-access analysis and an incremental detailed
-route. The run records give the time of each step (run eco-01). The cells
-added, the nets rerouted and the slack of the changed endpoints are in the
-same record.
+The detailed router works on a routed database in windows of whole
+global-route cells (seven wide in its first passes, at an offset that changes
+from pass to pass). In each window it takes every routed net whose wire meets
+a pin inside the window, and it stops with DRT-1231 if none of that pin's
+access points lies inside the window. This happens at pins with shapes on a
+routing layer (M2), such as the scan-enable, scan-in, data and clock pins of
+the SDFHx1 scan flop, which an M2 wire can meet anywhere along the pin. An ECO
+must therefore clear the wires of every net whose wire meets such a pin in
+another global-route cell than the pin's access point
+(``eco/rfmt_eco_access.py``), so that those nets are routed again.
 
 Spare cells
 ~~~~~~~~~~~
 
 The block has no spare cells, so a change after masks cannot be metal-only.
-The ECO of release 1.3 adds five cells, and its base layers change. A
-metal-only change would need spare gates, and some spare flops, placed and
+A metal-only change would need spare gates, and some spare flops, placed and
 tied off before the base layers are frozen, a ``[frozen]`` keep of
 ``base_layers``, and a patch that only rewires spares. The cone copy would
 then map the new cones onto spare gates instead of adding cells.
