@@ -141,7 +141,7 @@ module rfmt_tb;
 
   // Least age of a counted event at the end of the read's data phase
   function automatic realtime snapshot_minimum();
-    return 6 * hclk_period;
+    return 4 * core_period + 4 * hclk_period;
   endfunction
 
   // Vectors
@@ -245,13 +245,14 @@ module rfmt_tb;
   // Cases that each run reads
   function automatic void cases_for(string test, ref string names[$]);
     case (test)
-      "malformed": names = '{"malformed"};
+      "malformed", "drop_enable": names = '{"malformed", "types"};
       "workload":  names = '{"workload"};
       "stalls":    names = '{"random", "review_r2", "review_r3"};
       "review":    names = '{"review_r2", "review_r3", "review_r4", "reuse_r14", "crlf"};
       "core_reset": names = '{"random", "strings", "nulls"};
-      "ahb_reset": names = '{"random"};
-      "reset_min": names = '{"types", "strings", "nulls", "shapes", "random"};
+      "ahb_reset", "reset_config", "snapshot_age": names = '{"random"};
+      "reset_min": names = '{"types", "strings", "nulls", "shapes", "random", "malformed"};
+      "reset_drop": names = '{"malformed"};
       "regs":      names = '{"malformed", "types", "shapes"};
       "types":     names = '{"types", "nan"};
       default:     names = '{test};
@@ -279,6 +280,7 @@ module rfmt_tb;
   int            epoch_ok_headers = 0;
   int            batches_in_block = 0;
   realtime       busy_since = 0.0;
+  realtime       last_header_time = 0.0;
 
   Expected       expected[$];
   Expected       current;
@@ -623,6 +625,7 @@ module rfmt_tb;
     // header
     if (beat_index == 0) begin
       batches_started++;
+      last_header_time = edge_time;
       epoch_headers++;
       if (batches_in_block == 0)
         busy_since = edge_time;
@@ -1888,6 +1891,429 @@ module rfmt_tb;
     check_totals("regs");
   endtask
 
+  // Batch selection
+
+  function automatic int find_batch(CaseData source, int rows, int columns, int max_beats, int max_words);
+    for (int b = 0; b < source.batches(); b++)
+      if (source.well_formed(b) && source.rows(b) >= rows && source.columns(b) >= columns &&
+          source.batch_beats[b] <= max_beats && source.batch_words[b] <= max_words)
+        return b;
+    return -1;
+  endfunction
+
+  function automatic int find_drop(CaseData source, int rows, int beats);
+    for (int b = 0; b < source.batches(); b++)
+      if (!source.well_formed(b) && source.rows(b) == rows && source.batch_beats[b] == beats)
+        return b;
+    return -1;
+  endfunction
+
+  // Check col_tready at every falling core edge while the guard is set. A falling edge shows the
+  // value that the next rising edge samples.
+  bit ready_guard = 0;
+
+  task automatic guard_ready_low(string label, string since);
+    int edges;
+    edges = 0;
+    while (ready_guard) begin
+      edges++;
+      if (col_tready && core_rst_n) begin
+        fail($sformatf("%s: col_tready high at rising edge %0d after %s, expected low until CTRL.ENABLE is written 1",
+                       label, edges, since));
+        return;
+      end
+      @(negedge core_clk);
+    end
+    note($sformatf("%s: col_tready low at %0d rising edges after %s", label, edges, since));
+  endtask
+
+  // Configuration written during a core reset
+
+  // A write that ends inside a core reset still reaches the core within the write bound, so the
+  // bench's allowance for transfers cut by the reset is taken off it again.
+  function automatic void settle_reset_writes();
+    foreach (config_log[j])
+      if (config_log[j].from_time > core_assert_time && config_log[j].from_time < core_release_time)
+        config_log[j].by_time = config_log[j].from_time + crossing_bound() + 2 * core_period;
+  endfunction
+
+  task automatic reset_with_writes(AhbItem writes[$], int hold, int offset, output realtime written);
+    @(negedge core_clk);
+    #((0.05 + 0.4 * real'(rng.range(0, 1000)) / 1000.0) * core_period);
+    core_reset_assert();
+    fork
+      begin
+        repeat (offset)
+          @(posedge core_clk);
+        ahb_run(writes);
+      end
+      begin
+        repeat (hold)
+          @(posedge core_clk);
+        #(0.4 * core_period);
+      end
+    join
+    written = writes[writes.size() - 1].end_time;
+    if (writes[writes.size() - 1].aborted)
+      fail("configuration write during the core reset aborted");
+    core_reset_release();
+    settle_reset_writes();
+  endtask
+
+  task automatic reset_config_trial(CaseData source, int batch, bit enable, int trial);
+    AhbItem items[$];
+    config_t target;
+    realtime written, limit;
+    int hold, offset, started;
+    string label;
+    hold = rng.range(120, 400);
+    offset = rng.range(0, 20);
+    label = $sformatf("reset_config trial %0d", trial);
+    if (register_config() != RESET_CONFIG)
+      set_config(RESET_CONFIG);
+    target = enable ? config_t'{enable: 1'b1, crlf: 1'b1, delim: 8'h7C} : config_t'{enable: 1'b0, crlf: 1'b0, delim: 8'h2C};
+    if (enable)
+      items.push_back(make_item(1'b1, ADDR_DELIM, {24'd0, target.delim}));
+    items.push_back(make_item(1'b1, ADDR_CTRL, {30'd0, target.crlf, target.enable}));
+
+    // write inside the reset, then offer the batch at the release
+    started = batches_started;
+    reset_with_writes(items, hold, offset, written);
+    send_batches(source, batch, 1);
+    note($sformatf("%s: core reset held %0d cycles, %s written %0d cycles after assertion, last data phase ended %0.1f ns after it",
+                   label, hold, config_text(target), offset, written - core_assert_time));
+
+    if (enable) begin
+      wait_ready();
+      while (batches_started == started)
+        @(negedge core_clk);
+      note($sformatf("%s: header accepted %0.1f ns after the last write, which reaches the core within %0.1f ns",
+                     label, last_header_time - written, crossing_bound()));
+      wait_drained(label);
+      return;
+    end
+
+    // ENABLE written 0 keeps col_tready low
+    ready_guard = 1;
+    fork
+      guard_ready_low(label, "the core reset release");
+      begin
+        wait_core(2000);
+        ready_guard = 0;
+      end
+    join
+    items.delete();
+    items.push_back(make_item(1'b1, ADDR_CTRL, 32'h1));
+    ahb_run(items);
+    limit = items[0].end_time + crossing_bound() + crossing_slack();
+    while (batches_started == started && $realtime < limit)
+      @(negedge core_clk);
+    if (batches_started == started)
+      fail($sformatf("%s: header not accepted within %0.1f ns after CTRL.ENABLE was written 1", label,
+                     crossing_bound() + crossing_slack()));
+    else if (last_header_time > items[0].end_time)
+      note($sformatf("%s: header accepted %0.1f ns after CTRL.ENABLE was written 1", label,
+                     last_header_time - items[0].end_time));
+    wait_drained(label);
+  endtask
+
+  task automatic run_reset_config();
+    CaseData source;
+    config_t target;
+    text_t text;
+    int row_end[$];
+    int batch;
+    source = load_case("random");
+    target = '{enable: 1'b1, crlf: 1'b1, delim: 8'h7C};
+    batch = find_batch(source, 8, 4, 64, 16);
+    if (batch < 0 || !source.rebuild(batch, target, text, row_end))
+      fatal("random has no small batch of 8 rows and 4 columns or more for reset_config");
+    ready_mode = READY_HIGH;
+    gap_percent = 0;
+    note($sformatf("reset_config: random batch %0d, %0d rows, %0d columns", batch, source.rows(batch),
+                   source.columns(batch)));
+    for (int trial = 0; trial < 12; trial++)
+      reset_config_trial(source, batch, trial % 3 != 2, trial);
+    check_totals("reset_config");
+  endtask
+
+  // ENABLE cleared inside a batch that ends at an unexpected col_tlast
+
+  function automatic logic [259:0] noise_beat(bit last);
+    logic [259:0] beat;
+    beat = '0;
+    for (int k = 0; k < 8; k++)
+      beat[32 * k +: 32] = rng.next();
+    beat[256] = last;
+    return beat;
+  endfunction
+
+  // Batch 0: ROWS 0 and 300 more beats. Batch 1: a wide batch with col_tlast one beat early.
+  // Batch 2: the same batch without col_tlast and 300 more beats.
+  function automatic CaseData unforeseen_batches(CaseData wide, int batch);
+    CaseData built;
+    logic [259:0] beat;
+    int count;
+    built = new;
+    built.name = "unforeseen";
+    built.cfg = wide.cfg;
+    count = wide.batch_beats[batch];
+
+    // header with ROWS 0
+    built.first_beat.push_back(0);
+    beat = '0;
+    beat[12:8] = 5'd4;
+    built.beats.push_back(beat);
+    for (int k = 0; k < 300; k++)
+      built.beats.push_back(noise_beat(k == 299));
+    built.batch_beats.push_back(301);
+
+    // col_tlast one beat early
+    built.first_beat.push_back(built.beats.size());
+    for (int k = 0; k < count - 1; k++) begin
+      beat = wide.beats[wide.first_beat[batch] + k];
+      beat[256] = k == count - 2;
+      built.beats.push_back(beat);
+    end
+    built.batch_beats.push_back(count - 1);
+
+    // col_tlast missing on the last beat
+    built.first_beat.push_back(built.beats.size());
+    for (int k = 0; k < count; k++) begin
+      beat = wide.beats[wide.first_beat[batch] + k];
+      beat[256] = 1'b0;
+      built.beats.push_back(beat);
+    end
+    for (int k = 0; k < 300; k++)
+      built.beats.push_back(noise_beat(k == 299));
+    built.batch_beats.push_back(count + 300);
+
+    for (int b = 0; b < 3; b++) begin
+      built.batch_words.push_back(0);
+      built.first_word.push_back(0);
+    end
+    return built;
+  endfunction
+
+  task automatic drop_enable_trial(CaseData built, int batch, CaseData next_source, int next_batch,
+                                   CaseData held_source, int held_batch);
+    AhbItem items[$];
+    realtime written, last_time, limit;
+    logic [31:0] value;
+    int ahead, started, drops, counted;
+    string label;
+    ahead = held_source == null ? 0 : 1;
+    label = $sformatf("drop_enable cause %0d", built.cause(batch));
+    if (ahead != 0)
+      label = {label, " with both sets full"};
+    if (register_config() != built.cfg)
+      set_config(built.cfg);
+    started = batches_started;
+    drops = epoch.drop_accept.size();
+
+    // a held batch fills one set
+    if (ahead != 0) begin
+      ready_mode = READY_LOW;
+      send_batches(held_source, held_batch, 1);
+    end
+    send_batches(built, batch, 1);
+    send_batches(next_source, next_batch, 1);
+
+    // clear ENABLE while the beats arrive
+    while (batches_started < started + ahead + 1)
+      @(negedge core_clk);
+    wait_core(20);
+    items.push_back(make_item(1'b1, ADDR_CTRL, {30'd0, reg_ctrl[1], 1'b0}));
+    ahb_run(items);
+    written = items[0].end_time;
+    while (epoch.drop_accept.size() == drops)
+      @(negedge core_clk);
+    last_time = epoch.drop_accept[drops];
+    counted = epoch.ok_accept.size();
+    note($sformatf("%s: %0d beats, col_tlast beat accepted %0.1f ns after the CTRL write", label,
+                   built.batch_beats[batch], last_time - written));
+    if (last_time - written <= crossing_bound())
+      fail($sformatf("%s: batch ended %0.1f ns after CTRL.ENABLE was written 0, more than %0.1f ns needed", label,
+                     last_time - written, crossing_bound()));
+
+    // col_tready low from the edge after the col_tlast beat
+    if ($realtime < last_time)
+      @(negedge core_clk);
+    ready_guard = 1;
+    fork
+      guard_ready_low(label, "the col_tlast beat");
+      begin
+        wait_core(200);
+        wait_crossing();
+        read_register(ADDR_BATCHES, value);
+        if (value != counted)
+          fail($sformatf("%s: BATCHES read %0d with CTRL.ENABLE 0, expected %0d", label, value, counted));
+        wait_core(600);
+        ready_guard = 0;
+      end
+    join
+
+    // set ENABLE again
+    items.delete();
+    items.push_back(make_item(1'b1, ADDR_CTRL, {30'd0, reg_ctrl[1], 1'b1}));
+    ahb_run(items);
+    if (ahead != 0) begin
+      ready_mode = READY_HIGH;
+    end else begin
+      limit = items[0].end_time + crossing_bound() + crossing_slack();
+      while (batches_started < started + 2 && $realtime < limit)
+        @(negedge core_clk);
+      if (batches_started < started + 2)
+        fail($sformatf("%s: next header not accepted within %0.1f ns after CTRL.ENABLE was written 1", label,
+                       crossing_bound() + crossing_slack()));
+      else if (last_header_time > items[0].end_time)
+        note($sformatf("%s: next header accepted %0.1f ns after CTRL.ENABLE was written 1", label,
+                       last_header_time - items[0].end_time));
+    end
+    wait_drained(label);
+    check_totals(label);
+  endtask
+
+  task automatic run_drop_enable();
+    CaseData bad, wide, built;
+    int wide_batch, next_batch, held_batch;
+    bad = load_case("malformed");
+    wide = load_case("types");
+    wide_batch = find_batch(wide, 64, 24, 1 << 16, 1 << 16);
+    held_batch = find_batch(wide, 64, 3, 40, 1 << 16);
+    next_batch = find_batch(bad, 8, 4, 6, 16);
+    if (wide_batch < 0 || held_batch < 0 || next_batch < 0)
+      fatal("drop_enable needs a 64-row batch of 24 columns and one of 3 in types and a 6-beat batch in malformed");
+    built = unforeseen_batches(wide, wide_batch);
+    ready_mode = READY_HIGH;
+    gap_percent = 0;
+    note($sformatf("drop_enable: next batch malformed %0d, %0d rows, %0d columns, %0d beats", next_batch,
+                   bad.rows(next_batch), bad.columns(next_batch), bad.batch_beats[next_batch]));
+    for (int b = 0; b < 3; b++)
+      drop_enable_trial(built, b, bad, next_batch, null, 0);
+    drop_enable_trial(built, 1, bad, next_batch, wide, held_batch);
+  endtask
+
+  // A drop shortly before a core reset
+
+  task automatic reset_drop_trial(CaseData bad, int batch, int delay, real fraction, int trial);
+    logic [31:0] value;
+    realtime accepted;
+    int drops;
+
+    // clear DROP
+    write_register(ADDR_ERROR, 32'h1);
+    wait_crossing();
+    read_register(ADDR_ERROR, value);
+    if (value[0])
+      fail($sformatf("reset_drop trial %0d: ERROR read %08h after writing 1 to DROP, DROP clear expected", trial, value));
+    expect_register(ADDR_DROPPED, 32'h0, $sformatf("reset_drop trial %0d DROPPED before the drop", trial));
+
+    // one-beat drop, then a core reset
+    wait_core(rng.range(0, 9));
+    drops = epoch.drop_accept.size();
+    send_batches(bad, batch, 1);
+    while (epoch.drop_accept.size() == drops)
+      @(negedge core_clk);
+    accepted = epoch.drop_accept[drops];
+    #(accepted + (delay + fraction) * core_period - $realtime);
+    core_reset_pulse(core_reset_minimum());
+    wait_ready();
+
+    #(core_release_time + 250.0 - $realtime);
+    read_register(ADDR_ERROR, value);
+    note($sformatf("reset_drop trial %0d: core reset %0.2f cycles after the drop, ERROR %08h after the release", trial,
+                   delay + fraction, value));
+    if (!value[0])
+      fail($sformatf("reset_drop trial %0d: ERROR read %08h 250 ns after a core reset asserted %0.2f cycles after a drop, DROP set expected",
+                     trial, value, delay + fraction));
+    expect_register(ADDR_DROPPED, 32'h0, $sformatf("reset_drop trial %0d DROPPED after the core reset", trial));
+  endtask
+
+  task automatic run_reset_drop();
+    CaseData bad;
+    int batch, trial;
+    bad = load_case("malformed");
+    batch = find_drop(bad, 0, 1);
+    if (batch < 0)
+      fatal("malformed has no one-beat batch with ROWS 0");
+    ready_mode = READY_HIGH;
+    gap_percent = 0;
+    trial = 0;
+    for (int delay = 17; delay <= 20; delay++)
+      for (int phase = 0; phase < 16; phase++) begin
+        reset_drop_trial(bad, batch, delay, (real'(phase) + 0.5) / 16.0, trial);
+        trial++;
+      end
+    note($sformatf("reset_drop: %0d trials, core reset 17 to 20 cycles after a drop", trial));
+    check_totals("reset_drop");
+  endtask
+
+  // Snapshot age after a long hresetn
+
+  task automatic snapshot_age_trial(int cycles, int trial, ref int reads, ref int zeros);
+    AhbItem items[$];
+    realtime limit;
+    int needed, drops;
+    note($sformatf("snapshot_age trial %0d: hresetn asserted for %0d hclk cycles", trial, cycles));
+    drops = epoch.drop_accept.size();
+    ahb_reset_pulse(cycles);
+
+    // read WORDS back to back for 168 ns
+    for (int k = 0; k < int'($ceil(168.0 / (2.0 * hclk_period))); k++)
+      items.push_back(make_item(1'b0, ADDR_WORDS));
+    fork
+      ahb_run(items);
+
+      // check each read as it completes
+      foreach (items[k]) begin
+        while (!items[k].done && !items[k].aborted)
+          @(negedge hclk);
+        if (items[k].aborted)
+          continue;
+        reads++;
+        limit = items[k].end_time - crossing_bound();
+        if (items[k].rdata == 0 && items[k].end_time <= ahb_release_time + crossing_bound()) begin
+          zeros++;
+          continue;
+        end
+        needed = epoch.words_until(limit);
+        if (items[k].rdata < needed)
+          fail($sformatf("snapshot_age trial %0d: WORDS read %0d ending %0.1f ns after hresetn release, expected at least %0d, the words taken by %0.1f ns before the end of the data phase",
+                         trial, items[k].rdata, items[k].end_time - ahb_release_time, needed, crossing_bound()));
+      end
+    join
+
+    // A drop before the first snapshot after the release only sets the reference for DROP.
+    if (epoch.upper_dropped(ahb_release_time + crossing_bound() + crossing_slack()) > drops)
+      drop_expect = 2;
+  endtask
+
+  task automatic run_snapshot_age();
+    CaseData source;
+    int reads, zeros;
+    source = load_case("random");
+    if (register_config() != source.cfg)
+      set_config(source.cfg);
+    ready_mode = READY_HIGH;
+    gap_percent = 0;
+    reads = 0;
+    zeros = 0;
+    send_case(source);
+    while (epoch.word_time.size() < 100 && traffic_pending())
+      @(negedge core_clk);
+    for (int trial = 0; trial < 8; trial++) begin
+      if (send_queue.size() < 4)
+        send_case(source);
+      wait_core(rng.range(20, 60));
+      snapshot_age_trial(rng.range(40 + 12 * trial, 44 + 12 * trial), trial, reads, zeros);
+    end
+    note($sformatf("snapshot_age: %0d WORDS reads after 8 hresetn pulses, %0d of them 0 before the first snapshot",
+                   reads, zeros));
+    wait_drained("snapshot_age");
+    check_totals("snapshot_age");
+  endtask
+
   string case_names[$];
 
   initial begin
@@ -1908,14 +2334,36 @@ module rfmt_tb;
           run_formatting("nan");
         end
         "strings", "nulls", "shapes", "nan": run_formatting(test_name);
-        "malformed":  run_malformed();
+        "malformed": begin
+          run_malformed();
+          run_drop_enable();
+        end
         "workload":   run_workload();
         "stalls":     run_stalls();
         "review":     run_review();
-        "core_reset": run_core_reset();
-        "ahb_reset":  run_ahb_reset();
-        "reset_min":  run_reset_min();
+        "core_reset": begin
+          run_core_reset();
+          run_reset_config();
+        end
+        "ahb_reset": begin
+          run_ahb_reset();
+          run_snapshot_age();
+        end
+        "reset_min": begin
+          run_reset_min();
+          run_reset_drop();
+        end
         "regs":       run_regs();
+        "reset_config", "drop_enable", "reset_drop", "snapshot_age": begin
+          power_on(1);
+          wait_crossing();
+          case (test_name)
+            "reset_config": run_reset_config();
+            "drop_enable":  run_drop_enable();
+            "reset_drop":   run_reset_drop();
+            default:        run_snapshot_age();
+          endcase
+        end
         default:      fatal($sformatf("unknown test %s", test_name));
       endcase
 
