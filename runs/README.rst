@@ -344,6 +344,14 @@ reports, and each record gives the commit that it ran on.
      - 
      - 0
      - 13,212
+   * - ``bench-05-crossings`` (four bench tests, RTL of 54a5817 and mended)
+     - each test fails on the old RTL and passes on the mended; 12 runs pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Slack is for ``core_clk`` at the slow corner with ideal clocks, 30 ps of
 uncertainty and 5% derates, unless the row says otherwise. Hold is at the
