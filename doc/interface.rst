@@ -440,9 +440,9 @@ continuously. All of them come from the same core clock cycle, and a snapshot
 is at most 64 ``core_clk`` cycles plus 8 ``hclk`` cycles old when it is read.
 A read never counts a CSV word taken, or a batch whose last beat is accepted,
 less than 4 ``core_clk`` cycles plus 4 ``hclk`` cycles before the end of its
-data phase. After ``hresetn``, ``STATUS``, ``CAUSE`` and the counters read 0
-until the first snapshot arrives, within 64 ``core_clk`` cycles plus 8
-``hclk`` cycles.
+data phase, and at the rated clocks less than 6 ``hclk`` cycles before. After
+``hresetn``, ``STATUS``, ``CAUSE`` and the counters read 0 until the first
+snapshot arrives, within 64 ``core_clk`` cycles plus 8 ``hclk`` cycles.
 
 ``DROP`` is set when a snapshot shows a ``DROPPED`` count that differs from
 the one before. The first snapshot after ``hresetn`` only sets the reference,
@@ -504,9 +504,8 @@ while it is in reset.
        the release, also when the reset is asserted at power-up. The
        counters are cleared. After release, ``col_tready`` rises once the
        core has received the configuration, within 64 ``core_clk`` cycles
-       plus 8 ``hclk`` cycles. It is low at the first eight rising
-       ``core_clk`` edges after the release, so the first beat can be
-       accepted at the ninth. The first beat accepted after the release is
+       plus 8 ``hclk`` cycles. It is low at least at the first eight
+       rising ``core_clk`` edges after the release. The first beat accepted after the release is
        a header, so the column-stream master starts again with a whole
        batch.
    * - ``hresetn``
