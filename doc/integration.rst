@@ -6,7 +6,7 @@ die of 238.41 by 160.38 um on ASAP7 with seven metal layers. The column stream
 from the fetch engine enters on the west edge, the CSV stream to the host DMA
 leaves on the east edge, the AHB-Lite port and ``hclk`` are on the north edge,
 and the core clock, the core reset and scan are on the south edge. What the
-ports do is given in Seram-RFMT interface. Releases 1.2 and 1.3 are signed off.
+ports do is given in Seram-RFMT interface. Release 1.4 is signed off.
 Every figure below names the run that it comes from, and the open items at
 the end affect integration.
 
@@ -77,25 +77,26 @@ against the block.
      - Earliest arrival (ps)
      - Skew (ps)
    * - slow (SS)
-     - 304.7
-     - 245.8
-     - 58.9
+     - 302.7
+     - 249.4
+     - 53.3
    * - fast (FF)
-     - 217.5
-     - 168.1
-     - 49.3
+     - 212.2
+     - 169.5
+     - 42.7
 
 The figures are from ``make check-clock-tree`` on the routed and extracted
-design of run flow-18 (in run signoff-05). An arrival is measured from the ``core_clk`` pin in the
-late analysis and includes the 5% late derate. Both corners meet the targets.
-Sign-off's mean register arrival, which the port budgets are counted from, is
-254.8 ps at SS, 202.6 ps at TT and 175.6 ps at FF (run signoff-05).
+design of run flow-21 (in run signoff-09). An arrival is measured from the
+``core_clk`` pin in the late analysis and includes the 5% late derate. Both
+corners meet the targets. Sign-off's mean register arrival, which the port
+budgets are counted from, is 253.2 ps at SS, 200.9 ps at TT and 173.9 ps at
+FF (run signoff-09).
 
-``hclk`` enters on M5 near the northeast corner and clocks only the 266 flops
+``hclk`` enters on M5 near the northeast corner and clocks only the 268 flops
 of the register file's ``hclk`` side, which form scan chain 15. The same check
-measures its tree without a limit: on the design of run flow-18 its latest
-arrival is 163.6 ps with 29.7 ps of skew at SS, and 105.1 ps with 21.1 ps at FF
-(run signoff-05).
+measures its tree without a limit: on the design of run flow-21 its latest
+arrival is 163.4 ps with 27.4 ps of skew at SS, and 104.8 ps with 19.5 ps at FF
+(run signoff-09).
 
 Port budgets
 ------------
@@ -256,29 +257,30 @@ operation tie ``scan_en`` and ``scan_mode`` low.
      - Length
      - Inverting
      - Clock
-   * - 0, 1, 2, 4, 5, 6, 9, 10, 12, 13
+   * - 0 to 6, 9 to 13
      - 995
      - yes
      - ``core_clk``
-   * - 3, 7, 11, 14
-     - 996
-     - no
-     - ``core_clk``
-   * - 8
+   * - 7
      - 997
      - yes
      - ``core_clk``
+   * - 8, 14
+     - 996
+     - no
+     - ``core_clk``
    * - 15
-     - 266
+     - 268
      - no
      - ``hclk``
 
 An inverting chain gives at ``scan_out`` the complement of the bit shifted in.
-The lengths are from run scan-shift-01 on the clock tree database. The final
-netlist of run flow-08 has the same 16 chains and 15,197 scan flops, and its
-shift simulation passed. The two reset synchronizer flops are the only flops
-that are not scanned. Only shift is constrained and checked. No capture mode
-is constrained, and no test patterns exist.
+The lengths and inversions are those that the scan check of run signoff-09
+traced in the final database of run flow-21, release 1.4, whose shift
+simulation passed through all 16 chains and 15,197 scan flops. The two reset
+synchronizer flops are the only flops that are not scanned. Only shift is
+constrained and checked. No capture mode is constrained, and no test patterns
+exist.
 
 Supply
 ------
@@ -301,7 +303,7 @@ Layers and blockages
 --------------------
 
 The block uses M1 to M7 and nothing above M7. The GDS layer check of run
-signoff-05, on the layout of run flow-18, found 4,506,042 shapes on M1 to M7
+signoff-09, on the layout of run flow-21, found 4,498,540 shapes on M1 to M7
 and none above.
 
 .. list-table::
@@ -412,18 +414,16 @@ core reset, as the sign-off configuration lists them:
 In both modes the constraints bound every path between the two clocks with a
 maximum delay of 1.0 ns that ignores clock latency, and drop the hold check on
 them. ``core_rst_n`` has the same bound in the functional mode and is held
-high by case analysis in shift. The crossings check of run signoff-01 found no
+high by case analysis in shift. The crossings check of run signoff-09 found no
 fault. At the parent level, keep the two clocks unrelated and take the block's
 own bounds as they are.
 
 Hand-off views
 --------------
 
-The routed GDS comes from the flow, or from ``make eco`` for an ECO release.
-The other hand-off views (netlist, SPEF for each corner, SDC for each mode,
-abstract LEF and Liberty models at SS, TT and FF) are built by ``make views``
-from the routed database, and by ``make eco-views`` from the database of an
-ECO.
+The routed GDS comes from the flow. The other hand-off views (netlist, SPEF
+for each corner, SDC for each mode, abstract LEF and Liberty models at SS, TT
+and FF) are built by ``make views`` from the routed database.
 The SPEF of the slow and the fast corner rest on the same RC, because the
 kit has one set of extraction rules.
 
@@ -432,48 +432,45 @@ of its library and structure headers, each SPEF has ``*DATE "not recorded"``,
 and the memories' derate lines in the mode SDC are sorted. A rebuild of the
 same database therefore gives the same bytes, and you can check each file
 against its SHA-256 in the release manifest. ``release/manifest.rst`` lists
-the hand-off files of release 1.3, and ``release/manifest-1.2.rst`` keeps
-those of release 1.2.
+the hand-off files of release 1.4 (run flow-21).
 
 The routed database ``6_final.odb`` keeps no pin-access analysis: ``make
 final`` removes every stored access point, of the cells' pins and of the
-block's pins, after the flow's last stage, and ``make eco`` does the same for
-the ECO's database. The threaded analysis at global route does not repeat the
+block's pins, after the flow's last stage. The threaded analysis at global route does not repeat the
 order in which it groups a cell's access points, so a database that kept them
 would differ between two builds of one layout. Everything else in the
 database (placement, wires, vias, the grid) is kept. A tool that routes the
 block again needs a pin-access analysis first, which OpenROAD's ``pin_access``
-command makes. The ECO flow runs it before its detailed route (Seram-RFMT
-specification, section Engineering change orders).
+command makes (Seram-RFMT specification, section Engineering change
+orders).
 
-Receiving an ECO release
+Changes from release 1.3
 ------------------------
 
-You receive release 1.3, a functional ECO of release 1.2. It is not a new
-implementation. ``make eco`` builds its database from the routed database of
-release 1.2, which ``make`` still rebuilds byte for byte. The views committed
-under ``views/`` are those of the ECO, and the views of release 1.2 are kept
-under ``views/release-1.2/``.
+Release 1.4 is a new implementation of the sources (run flow-21), not an ECO,
+so every cell may have moved and the timing models changed. The abstract LEF
+is identical to that of release 1.3, so the outline, the pins and their order
+are unchanged. The functional changes at the ports, each described in
+Seram-RFMT interface:
 
-The ECO's sign-off configuration holds it to release 1.2 with a ``[frozen]``
-check, which guarantees that the pins, the pin order, the outline, the clock
-tree and the placement of every unchanged cell are those of release 1.2. The
-outline and pin tables above therefore hold for both releases. The other
-figures in this document were measured on release 1.2. Those of the ECO's own
-database (cells added, nets rerouted, timing) are in the release record and in
-run eco-01.
-
-The only functional change at the ports is the NaN rule of Seram-RFMT
-interface, section Field text. An FP32 NaN with its sign bit set now prints as
-``nan`` instead of ``-nan``, one character shorter, so a batch that holds one
-gives less CSV text and can take fewer words. Every other value of every type
-prints as in release 1.2.
+* A beat with ``col_tlast`` holds ``col_tready`` low from the next edge until
+  a new batch may start, also where the batch ends earlier or later than its
+  header says. A batch that follows a malformed one is no longer taken while
+  ``CTRL.ENABLE`` is 0 or both staging sets are full.
+* After a core reset the core uses only a configuration loaded after the
+  release, so writes made during the reset apply to the first batch, and
+  ``ENABLE`` = 0 written then holds ``col_tready`` low. ``col_tready`` rises
+  later after a core reset than before, within the same bound.
+* A drop shortly before a core reset sets ``ERROR.DROP``.
+* After ``hresetn`` a read never returns a snapshot loaded before the reset.
+  The counters read 0 a little longer after ``hresetn``, within the same
+  bound.
 
 Open items
 ----------
 
-The whole sign-off run on the routed database of run flow-18 (run
-signoff-05) passes every timing, electrical and physical check. These open
+The whole sign-off run on the routed database of run flow-21 (run
+signoff-09) passes every timing, electrical and physical check. These open
 items bear on integration:
 
 * The reset assertion path to ``csv_tvalid`` and ``col_tready`` is untimed

@@ -128,6 +128,12 @@ an M6 pitch and 22 of about 169 in an M7 pitch.
      - 13.6%
      - 25%
      - PASS
+   * - flow-21
+     - routed and filled (in run signoff-09)
+     - 15.6%
+     - 13.6%
+     - 25%
+     - PASS
    * - physical-checks-01
      - placed copy with a second strap half a pitch from each
      - 31.3%
@@ -155,11 +161,11 @@ instance (``macro_mw``), and the drop is then computed on each supply net with
 the net fed at its block pins, which are the M7 straps. Sign-off uses its
 typical corner for power, at which 3% of the 0.70 V supply is 21 mV.
 
-Sign-off's drop on the routed design of run flow-18 (run signoff-05) is
-2.012% on VDD (14.1 mV) and 1.894% on VSS (13.3 mV), both worst at the null
-store macro, on the workload's 98.78 mW. Runs signoff-02 and signoff-03 read
-2.01% and 1.89%, and 2.014% and 1.897%, on the routed designs of runs flow-10
-and flow-16, with the same grid. Both are within the limit. (In run
+Sign-off's drop on the routed design of run flow-21 (run signoff-09) is
+2.02% on VDD (14.1 mV) and 1.90% on VSS (13.3 mV), on the workload's
+98.48 mW. Runs signoff-02, signoff-03 and signoff-05 read 2.01% and 1.89%,
+2.014% and 1.897%, and 2.012% and 1.894% on the routed designs of runs
+flow-10, flow-16 and flow-18, with the same grid. All are within the limit. (In run
 signoff-01 the power run had stopped on a name clash between output registers
 and their port bits, which the flops' ``_q`` names removed.)
 
@@ -227,6 +233,20 @@ estimate, and it is over the limit on both rails:
      - workload, 5 mW and 3 mW per memory
      - 2.012%
      - 1.894%
+     - 3%
+   * - flow-21
+     - flow report stage, estimate
+     - SS, 0.63 V
+     - timer default, Liberty views
+     - 5.72%
+     - 5.69%
+     - 3%
+   * - signoff-09
+     - sign-off power and drop, on flow-21
+     - TT
+     - workload, 5 mW and 3 mW per memory
+     - 2.02%
+     - 1.90%
      - 3%
 
 Note that sign-off holds the M7 straps at the supply over their whole

@@ -352,15 +352,31 @@ reports, and each record gives the commit that it ran on.
      - 
      - 
      - 
+   * - ``flow-21`` (new implementation of the mended sources, commit 8717d81)
+     - GDS; 0 routing violations, 87,363 placed cells; slack of signoff-09
+     - +47.3
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 13,218
+   * - ``signoff-09`` (whole run with --record, commit e8b68bc)
+     - SIGNOFF PASS, 29 checks; project scripts pass
+     - +47.3
+     - 0
+     - +7.6
+     - 
+     - 0
+     - 13,218
 
 Slack is for ``core_clk`` at the slow corner with ideal clocks, 30 ps of
 uncertainty and 5% derates, unless the row says otherwise. Hold is at the
-fast corner. ``rfmt_place.png`` is the layout
-of run ``flow-03`` and ``rfmt_final.png`` the routed layout of run ``flow-08``.
-``rfmt_units.png``, ``rfmt_clock.png``, ``rfmt_power.png`` and
-``rfmt_congestion.png`` are of run ``flow-18`` (``make pictures``), and
-``rfmt_eco_final.png`` is the routed layout of the ECO of run ``eco-01``; the
-pictures of runs ``flow-10`` and ``flow-16`` that their records name are
-replaced by them.
+fast corner. ``rfmt_place.png`` is the layout of run ``flow-03``, and
+``rfmt_final.png``, ``rfmt_units.png``, ``rfmt_clock.png``,
+``rfmt_power.png`` and ``rfmt_congestion.png`` are of run ``flow-21``
+(``make final`` and ``make pictures``). ``rfmt_eco_final.png`` is the routed
+layout of the ECO of run ``eco-01``. The pictures of earlier runs that their
+records name are replaced by these.
 ``signoff.csv`` is written by ``signoff run signoff/rfmt.toml --record``
-(run ``signoff-05``) and read by the ``record`` check of later runs.
+(run ``signoff-09`` for ``rfmt``) and read by the ``record`` check of later
+runs. Its ``rfmt_eco`` rows are those of run ``signoff-08``.

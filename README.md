@@ -8,28 +8,19 @@ second AXI4-Stream to the host DMA. An AHB-Lite slave on the 400 MHz fabric
 clock holds the configuration and the counters. The block is one flat level,
 `rfmt`, on ASAP7 at 1.0 GHz with seven metal layers and nine SRAM macros.
 
-**Status: signed off, release 1.3 (commit eb50716), the ECO of release 1.2.**
-Every FP32 NaN now prints as `nan` (see `doc/interface.rst`). The change was
-made as a functional ECO on the routed database of release 1.2 (run
-`eco-01`): five gates copied into two cones, two gates swept, 2,569 nets
-rerouted, with every other cell, the clock tree, the pins and the outline
-kept (sign-off's `frozen` check). The ECO's whole `signoff run
-signoff/rfmt_eco.toml --record` (run `signoff-08`) passed every check, and
-on commit eb50716 the release run (run `release-04`) ends in
-**SIGNOFF PASS** (31 checks pass; antenna, levels and faults are not
-applicable). Release 1.2 (commit 8d649ad, runs `flow-20`,
-`signoff-07`, `release-03`) is still what `make` builds: no input of its
-stages has changed since commit 8d649ad, two clean builds of it gave the same
-bytes (run flow-20), and `make compare-manifests` of `release/manifest-1.2.rst`
-against a manifest written now from the flow-20 build passes on 16 of 16
-files. No third clean build of release 1.2 was made for release 1.3. The figures below are release 1.2's
-from runs `flow-18` and `signoff-05` (equal in `flow-19`, `flow-20`,
-`signoff-06`, `signoff-07` and `release-03`), with the ECO's where it
-differs, from run `signoff-08`.
+**Status: signed off (run signoff-09); the release run of 1.4 follows.** The
+sources hold the NaN rule of release 1.3 and four mends at the register
+crossings and the column-stream flow control (run `bench-05`), and the block
+is a new implementation of them (run `flow-21`), not an ECO. The whole
+`signoff run signoff/rfmt.toml --record` on it (run `signoff-09`) ends in
+**SIGNOFF PASS** (29 checks pass; frozen, antenna, levels, faults and record
+are not applicable), and the project's own scripts pass on the same database.
+The figures below are from runs `flow-21` and `signoff-09` on
+commit e8b68bc.
 
 ![Placement by unit](runs/rfmt_units.png)
 
-The picture shows the routed design of run `flow-18` coloured by unit: banks
+The picture shows the routed design of run `flow-21` coloured by unit: banks
 A0 to A2 and heap 0 in the north band, B0 to B2 and heap 1 in the south band,
 the null store between them, the writer and dispatcher to the west, the two
 numeric lanes and the string lane in the middle and the packer to the east.
@@ -40,21 +31,22 @@ The clock tree, the grid and the routed wire density of the same run are in
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz, slack not negative in both modes at SS, TT, FF | setup +29.1 ps (func SS), +207.0 (TT), +265.9 (FF); hold +34.8 (SS), +20.3 (TT), +8.7 ps (FF); shift setup +816.1 ps. ECO: setup +30.1, +208.0, +266.2; hold +35.3, +20.9, +7.9 ps | signoff-05; ECO signoff-08 |
-| Conversions | every FP32 as `%.9g`, INT32, DATE exact; from release 1.3 every NaN as `nan` | all 2^32 inputs of each, and DECIMAL boundaries, 0 mismatches; the patched lane: all 2^32 FP32 inputs, 16,777,214 NaNs, 0 mismatches | conversions-01, bench-04 |
-| Throughput | a 12-column row every 12 / NUM_LANES cycles | `row_cycles` 5.998 with 2 lanes | signoff-05 (bench) |
-| Size | 83,627 synthesized cells (corrected from the plan's 52,000) | 83,627 synthesized, 87,561 routed standard cells (without taps and fill) with NUM_LANES = 2 | signoff-05, flow-18 (open) |
-| Outline | die 238.41 x 160.38 um (38,237 um2) | die 38,236 um2, core 36,532 um2, cells 13,211 um2 | signoff-05 |
-| Layers | signals on M2 to M7, nothing above M7 | 0 routing violations, DRC and LVS pass, 4,506,042 shapes on M1 to M7 and none above | flow-18, signoff-05 |
-| Insertion delay, skew | at most 350 ps and 80 ps | slow 304.7 ps, 58.9 ps; fast 217.5 ps, 49.3 ps | signoff-05 (check-clock-tree) |
-| Clock-pin slew | at most 60 ps at TT | 36.8 ps | signoff-05 |
-| Slew | at most 0.32 ns | 0.2643 ns at SS, 0.2192 at TT, 0.2258 at FF | signoff-05 |
-| Grid straps | at most 25% of M6 and M7 tracks | M6 15.6%, M7 13.6% | signoff-05 (check-shares) |
-| Vt mix | SLVT at most 32% of cells | 7.1% (6,227 of 87,561) | signoff-05 (check-shares) |
-| Scan | 16 chains, chain 15 on `hclk`, shift simulation | 16 chains, 15,192 scan flops, shift check PASS | signoff-05 (check-scan) |
-| Power | on the bench workload | 98.78 mW at TT (memories at their assumed 5 and 3 mW) | signoff-05 |
-| Static IR drop | at most 3% per rail | VDD 2.012% (14.1 mV), VSS 1.894%, at the null store; the flow's own vectorless analysis at SS reads 7.96% and 7.74% | signoff-05, flow-18 |
-| Mutants | 85% of 30, 70% of 20 control | 30 of 30, 19 of 20 | bench-02; mutants pass in signoff-05 |
+| Core clock | 1.0 GHz, slack not negative in both modes at SS, TT, FF | setup +47.3 ps (func SS), +220.6 (TT), +278.0 (FF); hold +36.2 (SS), +21.5 (TT), +7.6 ps (FF); shift setup +840.2 ps | signoff-09 |
+| Conversions | every FP32 as `%.9g` (every NaN as `nan`), INT32, DATE exact | all 2^32 inputs of each, and DECIMAL boundaries, 0 mismatches; the NaN rule: all 2^32 FP32 inputs, 16,777,214 NaNs, 0 mismatches | conversions-01, bench-04 (on the lane that the sources now hold) |
+| Throughput | a 12-column row every 12 / NUM_LANES cycles | `row_cycles` 5.998 with 2 lanes | signoff-09 (bench) |
+| Size | 83,627 synthesized cells (corrected from the plan's 52,000) | 83,551 synthesized, 87,363 routed standard cells (without taps and fill) with NUM_LANES = 2 | signoff-09 (open) |
+| Outline | die 238.41 x 160.38 um (38,237 um2) | die 38,236 um2, core 36,532 um2, cells 13,218 um2 | signoff-09 |
+| Layers | signals on M2 to M7, nothing above M7 | 0 routing violations, DRC and LVS pass, 4,498,540 shapes on M1 to M7 and none above | flow-21, signoff-09 |
+| Insertion delay, skew | at most 350 ps and 80 ps | slow 302.7 ps, 53.3 ps; fast 212.2 ps, 42.7 ps | signoff-09 (check-clock-tree) |
+| Clock-pin slew | at most 60 ps at TT | 30.3 ps | signoff-09 |
+| Slew | at most 0.32 ns | 0.268 ns at SS, 0.224 at TT, 0.233 at FF | signoff-09 |
+| Grid straps | at most 25% of M6 and M7 tracks | M6 15.6%, M7 13.6% | signoff-09 (check-shares) |
+| Vt mix | SLVT at most 32% of cells | 7.1% (6,194 of 87,363) | signoff-09 (check-shares) |
+| Scan | 16 chains, chain 15 on `hclk`, shift simulation | 16 chains, 15,197 scan flops, shift check PASS | signoff-09 (check-scan) |
+| Power | on the bench workload | 98.48 mW at TT (memories at their assumed 5 and 3 mW) | signoff-09 |
+| Static IR drop | at most 3% per rail | VDD 2.02% (14.1 mV), VSS 1.90%; the flow's own vectorless analysis at SS reads 5.72% and 5.69% | signoff-09, flow-21 |
+| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20 | signoff-09 |
+| Coverage | lines and branches | 99.8% and 99.3% | signoff-09 |
 
 ## Running
 
@@ -71,14 +63,9 @@ The test command, which CI runs, is
 and `bash .ci/run` runs it together with the model tests, the four-state
 reset check, the flow through global placement with the project's floorplan
 and scan checks, the register file's unit benches, the database step's
-bad-input check, the ECO configuration's function checks on the patched copy
-(`signoff run signoff/rfmt_eco.toml --only lock,design,bench`), the patched
-bench failing on the frozen RTL, the cone search stopping on two equal
-netlists, and `signoff run signoff/rfmt.toml --early` on the placed
+bad-input check, and `signoff run signoff/rfmt.toml --early` on the placed
 database. The independent steps run side by side, so the flow through
-global placement (1,279 s) sets CI's length: a rehearsal on a clean clone
-of commit 967a4dd with an empty `HOME` passed 12 of 12 steps in about 1,530 s.
-The aim of 20 minutes is not met, since the flow step alone takes 21 minutes.
+global placement sets CI's length. A rehearsal of this CI on a clean clone has not run yet.
 
 | Command | What it does |
 |---|---|
@@ -87,18 +74,11 @@ The aim of 20 minutes is not met, since the flow step alone takes 21 minutes.
 | `make check-xprop` | four-state Icarus simulation: no control output unknown after reset |
 | `make check-conversions` | every FP32, INT32 and DATE input and DECIMAL boundaries through the numeric lane against C (outside CI, 95 minutes on 12 workers) |
 | `make kit` | derives and checks the seven-metal platform |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages, to the routed GDS |
-| `make signoff` | rebuilds release 1.2 to its views, then its ECO (`make eco`, `make eco-views`), runs `signoff run` whole on `signoff/rfmt.toml` and `signoff/rfmt_eco.toml` (`SIGNOFF_ARGS=--record` or `--release` are passed on to both) and the project's scripts on both databases, and fails if either fails; run flow-18 built the base on 14 threads (`FLOW_CORES=14`) in 2 h 13 min, run signoff-07 took 4,182 s from the routed database, and the ECO's stages took about 75 min (run eco-01) |
-| `make eco-src` | applies `eco/nan.patch` (RTL, model, bench, vectors) to a copy under `build/eco/src` and writes its `build/eco/design.json` |
-| `make eco-model-test`, `make eco-bench`, `make eco-lane-bench` | the patched model's tests, the patched top bench (the `types` run now plays the `nan` case too) and the lane bench on the patched copy |
-| `make eco-bench-frozen-bad`, `make eco-conversions-frozen-bad` | show the patched bench and the conversion check failing on the frozen RTL, on negative NaNs |
-| `make eco-conversions` | every FP32 input through the patched lane (run bench-04: 4,294,967,296 inputs, 16,777,214 NaNs, 0 mismatches, 7,071 s on 4 workers) |
-| `make eco` | the ECO on the routed database of release 1.2: `eco-synth`, `eco-cones`, `eco-apply`, `eco-route`, `eco-final` (see the specification, "Engineering change orders") |
-| `make eco-views` | hand-off views of the ECO database under `build/eco/views` |
-| `make check-eco-cones-bad` | shows the cone search stopping on two equal netlists |
-| `make views` | hand-off views of release 1.2 under `build/views`: netlists, SPEF per corner, SDC per mode, abstract LEF, Liberty at SS, TT and FF |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages, to the routed GDS; run flow-21 took 4,502 s to `make route` and 314 s for `make final` on 14 threads (`FLOW_CORES=14`) |
+| `make signoff` | `make final` and `make views`, then `signoff run` whole on `signoff/rfmt.toml` (`SIGNOFF_ARGS=--record` or `--release` are passed on) and the project's scripts, and fails if any part fails; run signoff-09 took 1,099 s with `-j 12` |
+| `make views` | hand-off views under `build/views`: netlists, SPEF per corner, SDC per mode, abstract LEF, Liberty at SS, TT and FF |
 | `make check-views` | loads the abstract and the timing models in a small parent and times it at each corner (`check-views-bad` shows it failing on a damaged model) |
-| `make manifest MANIFEST_RUN=...` | writes `release/manifest.rst`: each hand-off file with its size and SHA-256 (`VIEWS_ODB` and `VIEWS_DIR` select the ECO's files) |
+| `make manifest MANIFEST_RUN=...` | writes `release/manifest.rst`: each hand-off file with its size and SHA-256 |
 | `make compare-manifests MANIFEST_SECOND=...` | compares two manifests item by item, for example of two builds of one commit |
 | `make pictures PICTURE_RUN=...` | placement by unit, clock tree, grid and routed wire density as PNG |
 | `make check-regs-unit`, `make check-regs-partial-reset` | the register file's unit bench, and a sweep of partly sampled `hresetn` edges over a configuration transfer (`check-regs-partial-reset-bad` shows it failing without the reset gating of the load) |
@@ -108,24 +88,26 @@ The aim of 20 minutes is not met, since the flow step alone takes 21 minutes.
 | `make check-odb-access-bad` | shows that the database step (no stored pin-access analysis) makes two databases that differ only in its grouping equal and stops on a damaged file |
 | `make flow-ci` | the flow through global placement with its checks |
 
+The ECO of release 1.3 (`eco/`: the NaN patch, the stages `eco.mk` and
+`eco_patch.mk`, their sign-off `eco_signoff.mk` and `rfmt_eco.toml`) is kept
+outside the build and CI. Its make targets and configuration run at commit
+54a5817, where they sit under `mk/` and `signoff/`; the sources no longer take
+the patch, since they hold its change.
+
 ## Hand-off
 
-Integration receives release 1.3, the ECO database. Its routed database,
-GDS, netlists and parasitics are rebuilt by `make eco` and `make eco-views`
-and are not kept in the repository. The views that a parent reads (abstract
-LEF, Liberty at SS, TT and FF, SDC for both modes and the boundary SDC per
-corner) are committed under `views/`, built from the ECO database of run
-eco-01, and `signoff/rfmt_eco.toml`'s `rebuilt` check compares them with a
-fresh `make eco-views` (9 of 9 in run signoff-08). `release/manifest.rst`
-lists every hand-off file of the ECO with its SHA-256 (run eco-01).
-
-Release 1.2's views stay under `views/release-1.2/`, compared by
-`signoff/rfmt.toml`'s `rebuilt` check with a fresh `make views`, and its
-manifest is `release/manifest-1.2.rst` (run flow-20, commit 8d649ad). Each
-configuration compares only the views that it builds. The GDS has zero header
-dates, each SPEF a fixed `*DATE`, and the routed databases keep no stored
-pin-access analysis, so a rebuild gives the same bytes. Integration is
-described in `doc/integration.rst` and the grid in `doc/power_grid.rst`.
+Integration receives release 1.4. Its routed database, GDS, netlists and
+parasitics are rebuilt by `make final` and `make views` and are not kept in
+the repository. The views that a parent reads (abstract LEF, Liberty at SS,
+TT and FF, SDC for both modes and the boundary SDC per corner) are committed
+under `views/`, built from the database of run flow-21, and the `rebuilt`
+check compares them with a fresh `make views` (9 of 9 in run signoff-09). The
+abstract is identical to that of release 1.3. `release/manifest.rst` lists
+every hand-off file with its SHA-256 (run flow-21). The GDS has zero header
+dates, each SPEF a fixed `*DATE`, and the routed database keeps no stored
+pin-access analysis, so a rebuild of one database gives the same bytes.
+Integration is described in `doc/integration.rst` and the grid in
+`doc/power_grid.rst`.
 
 ## Layout of the repository
 
@@ -140,71 +122,84 @@ described in `doc/integration.rst` and the grid in `doc/power_grid.rst`.
 | `flow/` | flow settings and the project's hooks |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `doc/` | specification, interface, integration, power grid, design review |
-| `views/` | hand-off views of release 1.3 (generated by `make eco-views`), and of release 1.2 under `views/release-1.2/` |
-| `eco/` | the NaN patch and the ECO stages |
-| `release/` | manifest generator and the manifests of releases 1.3 and 1.2 |
+| `views/` | hand-off views of release 1.4 (generated by `make views`) |
+| `eco/` | the ECO of release 1.3, outside the build (runs at commit 54a5817) |
+| `release/` | manifest generator and the manifest of release 1.4 |
 | `runs/` | run table, run records and pictures |
 
 ## Closed and open
 
-Closed in runs flow-18 and signoff-05 (whole run, one call): setup and hold in
-both modes at every corner; slew and capacitance (the one slew miss of run
-signoff-03, a buffer into 125 dispatcher inputs, is gone since the flow bounds
-fan-out at 32 and repairs with a 20% slew margin: worst 0.264 ns at SS); the
-`rtl` check (run `rtl-01`: synthesis without FSM recoding); clock insertion,
-skew and clock-pin slew (clock tree attempt 4: an own trunk and H-tree to 16
-taps with the clock gates cloned at the taps); gate-level simulation from
-random starts; equivalence, crossings, structure, parasitics, placement,
-macros, grid, routing, DRC and LVS; power and static drop; the committed views
-(`rebuilt`); the record (`runs/signoff.csv`, written by run signoff-05); the
-lock; the scan shift, grid share, SLVT share, GDS layer and hand-off view
-checks. A partly sampled `hresetn` (design review R17) is shown by a unit
-bench over every subset of the transfer's flops (run bench-03). Two clean builds give the same bytes for all 16 hand-off files, the routed
-database included (run flow-20). The flow's timing now omits the reset-bypass path from `core_rst_n`
-to the stream handshakes, which neither sign-off mode has.
-
-The ECO (run eco-01, sign-off run signoff-08): the routed ECO now routes
-clean inside `make signoff`. The earlier DRT-1231 stops (runs flow-09,
-flow-13, flow-17) came from routed pins with M2 shapes, such as the scan
-flop's scan-enable pin, that their wire meets in another global-route cell
-than the pin's access points; the router's windows then split the two. The
-ECO clears those nets' wires before its detailed route.
+Closed in runs flow-21 and signoff-09: setup and hold in both modes at every
+corner; slew and capacitance; the `rtl` check; clock insertion, skew and
+clock-pin slew (the trunk and H-tree of clock tree attempt 4); gate-level
+simulation from random starts; equivalence, crossings, structure, parasitics,
+placement, macros, grid, routing, DRC and LVS; power and static drop; the
+committed views (`rebuilt`); the record (`runs/signoff.csv`); the lock; the
+scan shift, grid share, SLVT share, GDS layer, floorplan, four-state and
+hand-off view checks. The four faults at the crossings and the column-stream
+flow control are mended, and each has a bench test that fails on the RTL of
+release 1.3 (run bench-05). A partly sampled `hresetn` (design review R17) is
+shown by a unit bench over every subset of the transfer's flops (run
+bench-03).
 
 Open (`signoff/pending`, run records in `runs/`):
 
-- The ECO reroutes 2,569 nets for a change that touches 22: the access-point
-  analysis (`eco/rfmt_eco_access.py`) clears 2,641 nets, more than the router
-  needs, since it reads only each pin's preferred access point. The goal in
-  `signoff/rfmt_eco.toml` bounds the figure at 2,700.
-- The block has no spare cells, so a change after masks cannot be
-  metal-only (see the specification, "Engineering change orders").
-- `make signoff` as a whole (release 1.2 from a clean checkout, then the ECO)
-  has not run in one call. Release 1.2's part is unchanged since runs flow-20
-  and signoff-07. The ECO's part, `make signoff-eco`, ran in a clean clone
-  with run flow-20's build copied in, and its final database, GDS and
-  netlist came out byte for byte those of `release/manifest.rst`, its views
-  equal the committed ones, and its sign-off passed 30 checks with the
-  figures of run signoff-08, failing only `record` because that commit
-  predates the ECO's rows in `runs/signoff.csv` (run release-04). Its project
-  scripts were not run to the end.
-- The floorplan check (`make flow-check`) runs on release 1.2's placed
-  database only. The ECO's final database has no channel blockages, and
-  `frozen` holds the ECO to the base's floorplan.
-- Size: 87,561 routed standard cells against the plan's 52,000 (row
-  `placed_cells`); with NUM_LANES = 2, the smallest count accepted, one numeric
-  lane costs about 26,000 cells.
-- The flow's own vectorless drop estimate at SS reads 8.0% and 7.7%, while
-  sign-off's drop on the workload is 2.0% and 1.9%. Run flow-15 found where it
-  builds up and a grid that reads 1.97% on that estimate; it is not adopted.
-- One mutant survives (a parser band bit, shown equivalent in
-  `tb/README.rst`); the bars pass.
+- `make signoff` has not run as one call from a clean checkout for this
+  release: run flow-21 ran `make route`, `make final` and `make views` in one
+  build, and run signoff-09 the sign-off and the scripts on it, as separate
+  calls. No second build of this commit was made, so its byte-for-byte
+  repetition is not shown (runs flow-19 and flow-20 showed it for the same
+  flow).
+- Size: 87,363 routed standard cells against the plan's 52,000 (row
+  `placed_cells`); with NUM_LANES = 2, the smallest count accepted, one
+  numeric lane costs about 26,000 cells.
+- Two mutants survive. The parser's band bit is equivalent (`tb/README.rst`).
+  The reset synchronizer's first stage left set through a reset releases the
+  units one edge early, which no port shows within the interface's bounds now
+  that `col_tready` waits for a configuration loaded after the release; a
+  bench check inside the design caught it, but the sign-off refuses benches
+  that reach inside the design. The bars pass (29 of 30, 19 of 20).
+- The frequency range that the interface gives for its bounds in cycles of
+  both clocks (hclk at least a sixteenth of core_clk) is derived by counting
+  synchronizer cycles; the bench runs at the rated clocks only.
+- The bench cannot see which staging sets are occupied, so its trial of a
+  header after an unexpected `col_tlast` with both sets full rests on the
+  stalled CSV port holding the older batch.
+- The flow's own vectorless drop estimate at SS reads 5.7% on both rails,
+  while sign-off's drop on the workload is 2.0% and 1.9%. Run flow-15 found
+  where it builds up and a grid that reads 1.97% on that estimate; it is not
+  adopted.
+- The block has no spare cells, so a change after masks cannot be metal-only
+  (see the specification, "Engineering change orders").
 - The reset assertion path from `core_rst_n` to `csv_tvalid` and
   `col_tready` runs through clear arcs, which static timing does not
   propagate, so it is untimed (see `doc/integration.rst`).
 
+## Release 1.4
+
+Release 1.4 is not yet tagged; its release run follows run signoff-09.
+
+Release notes:
+
+- A beat with `col_tlast` holds `col_tready` low from the next edge until a
+  new batch may start, wherever the batch ends; a batch after a malformed one
+  is no longer taken while `CTRL.ENABLE` is 0 or both staging sets are full.
+- After a core reset the core uses only a configuration loaded after the
+  release, so writes made during the reset apply to the first batch.
+- A drop shortly before a core reset sets `ERROR.DROP`.
+- After `hresetn` a read never returns a snapshot loaded before the reset.
+- Every FP32 NaN prints as `nan`, as in release 1.3.
+- A new implementation (run flow-21): the abstract, outline and pins are
+  unchanged, the timing models and every cell placement are new. `views/`
+  and `release/manifest.rst` hold its files.
+- The documents give the row rate for the delivered two lanes only, the
+  word-to-read bound in cycles of both clocks, the clock range of the
+  bounds, and the scan chains of this database.
+
 ## Release 1.3
 
 Release 1.3 is commit eb50716 (local tag `v1.3`), the ECO of release 1.2.
+Its stages and configuration run at commit 54a5817.
 On it, `signoff run signoff/rfmt_eco.toml --release` ends in **SIGNOFF
 PASS** (31 checks pass; antenna, levels and faults are not applicable), in
 2,788 s (run `release-04`, which also gives the worst setup and hold paths in
@@ -221,8 +216,9 @@ Release notes:
   numeric lane, two gates removed, no other cell moved, and the pins, the
   outline and the clock tree unchanged. Setup at func SS is +30.1 ps and
   hold at FF +7.9 ps.
-- `views/` and `release/manifest.rst` now hold the ECO's hand-off files;
-  release 1.2's are in `views/release-1.2/` and `release/manifest-1.2.rst`.
+- `views/` and `release/manifest.rst` held the ECO's hand-off files, and
+  release 1.2's were in `views/release-1.2/` and `release/manifest-1.2.rst`
+  (commit 54a5817).
 - The routed ECO's DRT-1231 stops of runs flow-09, flow-13 and flow-17 are
   understood and avoided (see run `eco-01`).
 
