@@ -368,6 +368,14 @@ reports, and each record gives the commit that it ran on.
      - 
      - 0
      - 13,218
+   * - ``release-05`` (--release, commit 3aadfac; CI rehearsal)
+     - SIGNOFF PASS, 30 checks; release 1.4; CI 9 of 9 in 965 s
+     - +47.3
+     - 0
+     - +7.6
+     - 
+     - 0
+     - 13,218
 
 Slack is for ``core_clk`` at the slow corner with ideal clocks, 30 ps of
 uncertainty and 5% derates, unless the row says otherwise. Hold is at the

@@ -1,7 +1,7 @@
 # Seram-RFMT: slew and hold repair on the routed database (engineering change order)
 #
 # Reads the routed and filled database of the base flow and its parasitics (extracted by
-# flow/rfmt_eco_extract.tcl in a session of its own), repairs slew and capacitance, then hold, and
+# eco/rfmt_eco_extract.tcl in a session of its own), repairs slew and capacitance, then hold, and
 # routes the change incrementally. Cells that were there before stay where they are; only new and
 # resized cells are legalised, and only nets on them are routed again.
 #
@@ -23,7 +23,7 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 source $::env(RFMT_SDC)
 set_propagated_clock [all_clocks]
-# The parasitics extracted from the base by flow/rfmt_eco_extract.tcl go to each corner: read once
+# The parasitics extracted from the base by eco/rfmt_eco_extract.tcl go to each corner: read once
 # without a corner, they time the fast corner a few picoseconds off.
 set spef $::env(RESULTS_DIR)/6_0_eco_before.spef
 if {![file exists $spef]} {
