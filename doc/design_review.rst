@@ -109,11 +109,16 @@ in run bench-03. A row is closed when the test or run named for it passes.
      - medium
      - Each direction sends from a holding register that is never reset and
        loads only while its handshake is idle. The minimum reset lengths
-       cover the other side's synchronizer and capture.
+       cover the other side's synchronizer and capture. After its own reset
+       each side discards the first transfer it receives, which may predate
+       the reset, and a drop count that a core reset clears before a
+       snapshot carries it still sets ``ERROR.DROP``.
      - Bench run ``reset_min`` and the register file's unit bench, with each
        reset at its minimum length in every cycle of both transfers.
        ``reset_min`` passed in run signoff-01, and the unit bench in run
-       bench-03.
+       bench-03. The bench tests ``reset_config``, ``snapshot_age`` and
+       ``reset_drop`` cover long resets and a drop just before a core reset
+       (run bench-05), and passed in run signoff-09.
      - closed
    * - R9
      - A hand-built trunk to the lanes' centroid makes the longest clock path
