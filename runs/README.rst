@@ -369,7 +369,8 @@ reports, and each record gives the commit that it ran on.
      - 0
      - 13,218
    * - ``release-05`` (--release, commit 3aadfac; CI rehearsal)
-     - SIGNOFF PASS, 30 checks; release 1.4; CI 9 of 9 in 965 s
+     - SIGNOFF PASS, 30 checks; release 1.4; CI 9 of 9 in 965 s; clean
+       ``make signoff`` in 7,415 s, 16 of 16 files equal
      - +47.3
      - 0
      - +7.6

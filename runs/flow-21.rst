@@ -45,7 +45,6 @@ unchanged. The timing models and the mode and boundary SDC changed and are
 recommitted under ``views/``. ``release/manifest.rst`` lists the 16 hand-off
 files of this run (``make manifest MANIFEST_RUN=flow-21``).
 
-Not checked: a second clean build of this commit, so this run does not show
-that the new database repeats byte for byte (runs flow-19 and flow-20 showed
-it for the flow at 14 threads). The sign-off of this database is run
-signoff-09.
+A second build, ``make signoff`` as one call on a clean clone of commit
+3aadfac, gave the same final database, GDS and every other hand-off file
+(run release-05). The sign-off of this database is run signoff-09.

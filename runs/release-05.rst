@@ -37,3 +37,23 @@ release run::
    ci: 9 passed, 0 failed
 
 It took 965 s in all. The ECO steps of release 1.3 are no longer in CI.
+
+Clean rebuild
+-------------
+
+``make signoff FLOW_CORES=14 SIGNOFF_ARGS="-j 12"`` ran as one call on a
+clean clone of commit 3aadfac (empty build folder) and ended with status 0 in
+7,415 s: the flow from synthesis to the final database, the views, ``signoff
+run signoff/rfmt.toml`` (SIGNOFF PASS, 29 checks, ``record`` 18 of 18 equal
+to run signoff-09; ``lock`` is not applicable there, since the clone has no
+lock to compare) and the project's seven scripts, which all pass.
+
+Every stage database through ``4_1_cts`` has the digest of run flow-21. The
+global-route and routed databases differ (``5_1_grt`` cd374e42 against
+a469203a), because they keep the threaded pin-access analysis, whose grouping
+does not repeat; detailed routing took the same path (40,454, 6,618, ...), and
+the final database, from which ``make final`` removes that analysis, is equal.
+``make manifest`` in the clone and ``make compare-manifests`` against
+``release/manifest.rst``::
+
+   compare_manifests: PASS, 16 of 16 items have the same size and SHA-256

@@ -146,16 +146,12 @@ hand-off view checks. The four faults at the crossings and the column-stream
 flow control are mended, and each has a bench test that fails on the RTL of
 release 1.3 (run bench-05). A partly sampled `hresetn` (design review R17) is
 shown by a unit bench over every subset of the transfer's flops (run
-bench-03).
+bench-03). `make signoff` as one call on a clean checkout of commit 3aadfac
+passed in 7,415 s, and its 16 hand-off files, the routed database and GDS
+among them, equal those of `release/manifest.rst` (run release-05).
 
 Open (`signoff/pending`, run records in `runs/`):
 
-- `make signoff` has not run as one call from a clean checkout for this
-  release: run flow-21 ran `make route`, `make final` and `make views` in one
-  build, and run signoff-09 the sign-off and the scripts on it, as separate
-  calls. No second build of this commit was made, so its byte-for-byte
-  repetition is not shown (runs flow-19 and flow-20 showed it for the same
-  flow).
 - Size: 87,363 routed standard cells against the plan's 52,000 (row
   `placed_cells`); with NUM_LANES = 2, the smallest count accepted, one
   numeric lane costs about 26,000 cells.
