@@ -74,8 +74,10 @@ module rfmt_writer
   logic         in_last_q;
   logic [255:0] in_data_q;
   logic         in_clk;
-  logic         cfg_crlf_q;
-  logic [7:0]   cfg_delim_q;
+  logic         ready_crlf_q;
+  logic [7:0]   ready_delim_q;
+  logic         accept_crlf_q;
+  logic [7:0]   accept_delim_q;
   logic         beat_valid;
 
   // Capture every beat offered while ready is high, valid or not
@@ -91,10 +93,17 @@ module rfmt_writer
     in_data_q <= col_tdata;
   end
 
+  // Sample CRLF and DELIM at the edge that loads ready_q, from the same cycle
+  // as the ENABLE that lets a header in, and hold them for the acceptance edge.
   always_ff @(posedge clk) begin
-    in_last_q   <= col_tlast;
-    cfg_crlf_q  <= cfg_crlf;
-    cfg_delim_q <= cfg_delim;
+    ready_crlf_q   <= cfg_crlf;
+    ready_delim_q  <= cfg_delim;
+    accept_crlf_q  <= ready_crlf_q;
+    accept_delim_q <= ready_delim_q;
+  end
+
+  always_ff @(posedge clk) begin
+    in_last_q <= col_tlast;
     if (rst) begin
       in_valid_q <= 1'b0;
       in_ready_q <= 1'b0;
@@ -223,8 +232,8 @@ module rfmt_writer
         kind_q  <= take_next[i] ? entry_kind[i + 1]  : push_kind;
         end_q   <= take_next[i] ? entry_end[i + 1]   : push_end;
         err_q   <= take_next[i] ? entry_err[i + 1]   : push_err;
-        crlf_q  <= take_next[i] ? entry_crlf[i + 1]  : cfg_crlf_q;
-        delim_q <= take_next[i] ? entry_delim[i + 1] : cfg_delim_q;
+        crlf_q  <= take_next[i] ? entry_crlf[i + 1]  : accept_crlf_q;
+        delim_q <= take_next[i] ? entry_delim[i + 1] : accept_delim_q;
         index_q <= take_next[i] ? entry_index[i + 1] : push_index;
         bank_q  <= take_next[i] ? entry_bank[i + 1]  : push_bank;
         addr_q  <= take_next[i] ? entry_addr[i + 1]  : push_addr;
@@ -238,8 +247,8 @@ module rfmt_writer
         kind_q  <= push_kind;
         end_q   <= push_end;
         err_q   <= push_err;
-        crlf_q  <= cfg_crlf_q;
-        delim_q <= cfg_delim_q;
+        crlf_q  <= accept_crlf_q;
+        delim_q <= accept_delim_q;
         index_q <= push_index;
         bank_q  <= push_bank;
         addr_q  <= push_addr;
