@@ -254,6 +254,7 @@ module rfmt_tb;
       "workload":  names = '{"workload"};
       "stalls":    names = '{"random", "review_r2", "review_r3"};
       "review":    names = '{"review_r2", "review_r3", "review_r4", "reuse_r14", "crlf"};
+      "enable_clear": names = '{"reuse_r14"};
       "core_reset": names = '{"random", "strings", "nulls"};
       "ahb_reset", "reset_config", "snapshot_age": names = '{"random"};
       "reset_min": names = '{"types", "strings", "nulls", "shapes", "random", "malformed"};
@@ -358,7 +359,8 @@ module rfmt_tb;
     config_log.push_back(item);
   endfunction
 
-  // Configurations that a header accepted at a given time may take
+  // Configurations that a header accepted at a given time may take. The core accepts no header
+  // while it holds ENABLE 0, so such a configuration is left out.
   function automatic void allowed_configs(realtime header_time, ref config_t allowed[$]);
     int settled;
     allowed.delete();
@@ -368,7 +370,7 @@ module rfmt_tb;
         settled = j;
     for (int j = settled; j < config_log.size(); j++) begin
       bit seen;
-      if (config_log[j].from_time > header_time)
+      if (config_log[j].from_time > header_time || !config_log[j].cfg.enable)
         continue;
       seen = 0;
       foreach (allowed[k])
@@ -521,6 +523,12 @@ module rfmt_tb;
     int row_end[$];
     candidates.delete();
     allowed_configs(current.header_time, allowed);
+    if (allowed.size() == 0) begin
+      fail($sformatf("case %s batch %0d: header accepted at %0.3f ns while the core could hold only configurations with ENABLE 0",
+                     current.source.name, current.batch, current.header_time));
+      current_failed = 1;
+      return;
+    end
     foreach (allowed[k]) begin
       Candidate candidate;
       candidate = new;
@@ -740,12 +748,14 @@ module rfmt_tb;
 
   // AHB-Lite master
 
-  bit   hresetn_sampled = 0;
-  bit   last_hreadyout = 1;
-  bit   last_hresp = 0;
-  int   wait_streak = 0;
+  bit     hresetn_sampled = 0;
+  longint hclk_cycle = 0;
+  bit     last_hreadyout = 1;
+  bit     last_hresp = 0;
+  int     wait_streak = 0;
 
   always @(posedge hclk) begin
+    hclk_cycle++;
     hresetn_sampled = hresetn;
   end
 
@@ -2199,6 +2209,107 @@ module rfmt_tb;
     drop_enable_trial(built, 1, bad, next_batch, wide, held_batch);
   endtask
 
+  // ENABLE cleared while a header arrives
+
+  function automatic string sweep_name(bit new_delim);
+    if (new_delim)
+      return "DELIM";
+    return "CRLF";
+  endfunction
+
+  // The header is offered at the first falling core edge that follows the address phase of the
+  // clearing write by the given number of core cycles. The address phase is placed on an odd or
+  // even hclk edge, which meets the two phases of hclk against core_clk at the rated clocks.
+  task automatic enable_clear_trial(CaseData source, int batch, bit new_delim, int shift, int position,
+                                    ref int early, ref int last_early);
+    AhbItem items[$];
+    realtime address_time, written;
+    int started, failures;
+    string label;
+    label = $sformatf("enable_clear %s shift %0d position %0d", sweep_name(new_delim), shift, position);
+    started = batches_started;
+    failures = fail_count;
+
+    // pick the hclk edge of the address phase
+    do begin
+      @(posedge hclk);
+      #(0.25 * hclk_period);
+    end while (int'((hclk_cycle + 1) % 2) != shift);
+
+    // clear ENABLE and offer the header
+    items.push_back(make_item(1'b1, ADDR_CTRL, new_delim ? 32'h2 : 32'h0));
+    if (new_delim)
+      items.push_back(make_item(1'b1, ADDR_DELIM, 32'h3B));
+    fork
+      ahb_run(items);
+      begin
+        while (items[0].address_time == 0.0)
+          @(negedge core_clk);
+        #(items[0].address_time + position * core_period - $realtime);
+        send_batches(source, batch, 1);
+      end
+    join
+    address_time = items[0].address_time;
+    written = items[items.size() - 1].end_time;
+
+    // set ENABLE again once the clear has crossed
+    if ($realtime < written + crossing_bound() + crossing_slack())
+      #(written + crossing_bound() + crossing_slack() - $realtime);
+    @(negedge core_clk);
+    if (batches_started != started) begin
+      early++;
+      last_early = position;
+    end
+    items.delete();
+    if (new_delim)
+      items.push_back(make_item(1'b1, ADDR_DELIM, 32'h2C));
+    items.push_back(make_item(1'b1, ADDR_CTRL, 32'h3));
+    ahb_run(items);
+
+    wait_crossing();
+    if (batches_started == started)
+      fail($sformatf("%s: header not accepted within %0.1f ns after CTRL.ENABLE was written 1", label,
+                     crossing_bound() + crossing_slack()));
+    while (traffic_pending())
+      @(negedge core_clk);
+    if (fail_count != failures)
+      note($sformatf("%s: header accepted %0.1f ns after the address phase of the CTRL write, batch failed", label,
+                     last_header_time - address_time));
+  endtask
+
+  task automatic run_enable_clear();
+    CaseData source;
+    config_t settled;
+    text_t text;
+    int row_end[$];
+    int batch, last;
+    source = load_case("reuse_r14");
+    settled = '{enable: 1'b1, crlf: 1'b1, delim: 8'h2C};
+    batch = find_batch(source, 2, 2, 8, 4);
+    if (batch < 0 || !source.rebuild(batch, settled, text, row_end))
+      fatal("reuse_r14 has no batch of 2 rows and 2 columns or more in 8 beats for enable_clear");
+    ready_mode = READY_HIGH;
+    gap_percent = 0;
+    gap_left = 0;
+    last = int'($ceil((crossing_bound() + crossing_slack()) / core_period));
+    if (register_config() != settled)
+      set_config(settled);
+    note($sformatf("enable_clear: reuse_r14 batch %0d, %0d rows, %0d columns, header 0 to %0d core cycles after the write",
+                   batch, source.rows(batch), source.columns(batch), last));
+
+    for (int variant = 0; variant < 2; variant++)
+      for (int shift = 0; shift < 2; shift++) begin
+        int early, last_early;
+        early = 0;
+        last_early = -1;
+        for (int position = 0; position <= last; position++)
+          enable_clear_trial(source, batch, variant == 1, shift, position, early, last_early);
+        note($sformatf("enable_clear %s shift %0d: %0d headers accepted before CTRL.ENABLE was written 1, the latest offered at position %0d",
+                       sweep_name(variant == 1), shift, early, last_early));
+      end
+    check_totals("enable_clear");
+  endtask
+
   // A drop shortly before a core reset
 
   task automatic reset_drop_trial(CaseData bad, int batch, int delay, real fraction, int trial);
@@ -2345,7 +2456,10 @@ module rfmt_tb;
         end
         "workload":   run_workload();
         "stalls":     run_stalls();
-        "review":     run_review();
+        "review": begin
+          run_review();
+          run_enable_clear();
+        end
         "core_reset": begin
           run_core_reset();
           run_reset_config();
@@ -2359,13 +2473,14 @@ module rfmt_tb;
           run_reset_drop();
         end
         "regs":       run_regs();
-        "reset_config", "drop_enable", "reset_drop", "snapshot_age": begin
+        "reset_config", "drop_enable", "reset_drop", "snapshot_age", "enable_clear": begin
           power_on(1);
           wait_crossing();
           case (test_name)
             "reset_config": run_reset_config();
             "drop_enable":  run_drop_enable();
             "reset_drop":   run_reset_drop();
+            "enable_clear": run_enable_clear();
             default:        run_snapshot_age();
           endcase
         end
