@@ -476,9 +476,12 @@ An address phase is taken when ``ahb_hsel``, ``ahb_hready`` and
 Configuration
 ~~~~~~~~~~~~~
 
-``CTRL`` and ``DELIM`` are sent to the core continuously. A batch takes the
-values that the core holds when its header beat is accepted, and keeps them
-to its end, so a change never splits a batch. A write reaches the core within
+``CTRL`` and ``DELIM`` are sent to the core continuously, both in one
+transfer. A header beat is accepted at a ``core_clk`` edge only if the
+configuration that the core held at the edge before has ENABLE 1, and the
+batch takes CRLF and DELIM from that same configuration and keeps them to its
+end. A change therefore never splits a batch, and a batch never takes values
+that reached the core together with ENABLE 0. A write reaches the core within
 64 ``core_clk`` cycles plus 8 ``hclk`` cycles after its data phase. For a
 header accepted earlier than that, either value may apply. Clearing ENABLE
 stops the block after the batch being received. Batches already received are
@@ -537,6 +540,10 @@ Outcomes of meeting requests
    * - AHB write to ``CTRL`` or ``DELIM`` during a batch
      - The batch keeps the values it started with. The next header after the
        write reaches the core takes the new ones.
+   * - Header offered while a write that clears ENABLE reaches the core
+     - The header is either accepted under the configuration before the
+       write, or it waits until ENABLE is written 1 again and takes the
+       configuration held then.
    * - Two writes in a row to ``CTRL`` or ``DELIM``
      - The core ends with the second value. It may or may not see the first.
    * - Both staging sets hold batches

@@ -192,7 +192,9 @@ entry ``n`` at ``[n*W +: W]``.
 ``rfmt_writer``: ``clk``, ``rst``; ``col_tdata[255:0]``, ``col_tvalid``,
 ``col_tlast`` (raw ports, captured inside, and the last two also into the
 ready register), ``col_tready`` (registered);
-``cfg_valid``, ``cfg_enable``, ``cfg_crlf``, ``cfg_delim[7:0]``;
+``cfg_valid``, ``cfg_enable``, ``cfg_crlf``, ``cfg_delim[7:0]`` (CRLF and
+DELIM are sampled at the edge that loads the ready register from ENABLE, and
+a header takes that sample);
 bank writes ``bank_we[2:0]``, ``bank_waddr[3x8]``, ``bank_wdata[3x64]`` and
 ``fill_set`` (the set that the writes go to); null store writes ``null_we``,
 ``null_waddr[5:0]``, ``null_wdata[63:0]``, ``null_wmask[63:0]``; null store
