@@ -6,7 +6,7 @@ die of 238.41 by 160.38 um on ASAP7 with seven metal layers. The column stream
 from the fetch engine enters on the west edge, the CSV stream to the host DMA
 leaves on the east edge, the AHB-Lite port and ``hclk`` are on the north edge,
 and the core clock, the core reset and scan are on the south edge. What the
-ports do is given in Seram-RFMT interface. Release 1.4 is signed off.
+ports do is given in Seram-RFMT interface. Release 1.5 is signed off.
 Every figure below names the run that it comes from, and the open items at
 the end affect integration.
 
@@ -77,26 +77,26 @@ against the block.
      - Earliest arrival (ps)
      - Skew (ps)
    * - slow (SS)
-     - 302.7
-     - 249.4
-     - 53.3
+     - 310.2
+     - 249.3
+     - 60.9
    * - fast (FF)
-     - 212.2
-     - 169.5
-     - 42.7
+     - 219.1
+     - 170.9
+     - 48.2
 
 The figures are from ``make check-clock-tree`` on the routed and extracted
-design of run flow-21 (in run signoff-09). An arrival is measured from the
+design of run flow-22 (in run signoff-10). An arrival is measured from the
 ``core_clk`` pin in the late analysis and includes the 5% late derate. Both
 corners meet the targets. Sign-off's mean register arrival, which the port
-budgets are counted from, is 253.2 ps at SS, 200.9 ps at TT and 173.9 ps at
-FF (run signoff-09).
+budgets are counted from, is 257.1 ps at SS, 204.4 ps at TT and 177.2 ps at
+FF (run signoff-10).
 
 ``hclk`` enters on M5 near the northeast corner and clocks only the 268 flops
 of the register file's ``hclk`` side, which form scan chain 15. The same check
-measures its tree without a limit: on the design of run flow-21 its latest
-arrival is 163.4 ps with 27.4 ps of skew at SS, and 104.8 ps with 19.5 ps at FF
-(run signoff-09).
+measures its tree without a limit: on the design of run flow-22 its latest
+arrival is 160.2 ps with 29.7 ps of skew at SS, and 103.0 ps with 21.2 ps at FF
+(run signoff-10).
 
 Port budgets
 ------------
@@ -257,15 +257,15 @@ operation tie ``scan_en`` and ``scan_mode`` low.
      - Length
      - Inverting
      - Clock
-   * - 0 to 6, 9 to 13
+   * - 0, 3, 11
      - 995
      - yes
      - ``core_clk``
-   * - 7
+   * - 8
      - 997
      - yes
      - ``core_clk``
-   * - 8, 14
+   * - 1, 2, 4 to 7, 9, 10, 12 to 14
      - 996
      - no
      - ``core_clk``
@@ -275,9 +275,9 @@ operation tie ``scan_en`` and ``scan_mode`` low.
      - ``hclk``
 
 An inverting chain gives at ``scan_out`` the complement of the bit shifted in.
-The lengths and inversions are those that the scan check of run signoff-09
-traced in the final database of run flow-21, release 1.4, whose shift
-simulation passed through all 16 chains and 15,197 scan flops. The two reset
+The lengths and inversions are those that the scan check of run signoff-10
+traced in the final database of run flow-22, release 1.5, whose shift
+simulation passed through all 16 chains and 15,206 scan flops. The two reset
 synchronizer flops are the only flops that are not scanned. Only shift is
 constrained and checked. No capture mode is constrained, and no test patterns
 exist.
@@ -303,7 +303,7 @@ Layers and blockages
 --------------------
 
 The block uses M1 to M7 and nothing above M7. The GDS layer check of run
-signoff-09, on the layout of run flow-21, found 4,498,540 shapes on M1 to M7
+signoff-10, on the layout of run flow-22, found 4,503,767 shapes on M1 to M7
 and none above.
 
 .. list-table::
@@ -414,7 +414,7 @@ core reset, as the sign-off configuration lists them:
 In both modes the constraints bound every path between the two clocks with a
 maximum delay of 1.0 ns that ignores clock latency, and drop the hold check on
 them. ``core_rst_n`` has the same bound in the functional mode and is held
-high by case analysis in shift. The crossings check of run signoff-09 found no
+high by case analysis in shift. The crossings check of run signoff-10 found no
 fault. At the parent level, keep the two clocks unrelated and take the block's
 own bounds as they are.
 
@@ -432,7 +432,7 @@ of its library and structure headers, each SPEF has ``*DATE "not recorded"``,
 and the memories' derate lines in the mode SDC are sorted. A rebuild of the
 same database therefore gives the same bytes, and you can check each file
 against its SHA-256 in the release manifest. ``release/manifest.rst`` lists
-the hand-off files of release 1.4 (run flow-21).
+the hand-off files of release 1.5 (run flow-22).
 
 The routed database ``6_final.odb`` keeps no pin-access analysis: ``make
 final`` removes every stored access point, of the cells' pins and of the
@@ -444,33 +444,24 @@ block again needs a pin-access analysis first, which OpenROAD's ``pin_access``
 command makes (Seram-RFMT specification, section Engineering change
 orders).
 
-Changes from release 1.3
+Changes from release 1.4
 ------------------------
 
-Release 1.4 is a new implementation of the sources (run flow-21), not an ECO,
+Release 1.5 is a new implementation of the sources (run flow-22), not an ECO,
 so every cell may have moved and the timing models changed. The abstract LEF
-is identical to that of release 1.3, so the outline, the pins and their order
-are unchanged. The functional changes at the ports, each described in
-Seram-RFMT interface:
-
-* A beat with ``col_tlast`` holds ``col_tready`` low from the next edge until
-  a new batch may start, also where the batch ends earlier or later than its
-  header says. A batch that follows a malformed one is no longer taken while
-  ``CTRL.ENABLE`` is 0 or both staging sets are full.
-* After a core reset the core uses only a configuration loaded after the
-  release, so writes made during the reset apply to the first batch, and
-  ``ENABLE`` = 0 written then holds ``col_tready`` low. ``col_tready`` rises
-  later after a core reset than before, within the same bound.
-* A drop shortly before a core reset sets ``ERROR.DROP``.
-* After ``hresetn`` a read never returns a snapshot loaded before the reset.
-  The counters read 0 a little longer after ``hresetn``, within the same
-  bound.
+is identical to that of release 1.4, so the outline, the pins and their order
+are unchanged. The one functional change at the ports, described in
+Seram-RFMT interface, section Configuration: a batch never takes the CRLF or
+DELIM of a configuration that reached the core together with ENABLE 0. A
+header that meets such a write is either accepted under the configuration
+before it or waits until ENABLE is written 1 again. Well-formed traffic sees
+the same ``col_tready`` and the same row rate.
 
 Open items
 ----------
 
-The whole sign-off run on the routed database of run flow-21 (run
-signoff-09) passes every timing, electrical and physical check. These open
+The whole sign-off run on the routed database of run flow-22 (run
+signoff-10) passes every timing, electrical and physical check. These open
 items bear on integration:
 
 * The reset assertion path to ``csv_tvalid`` and ``col_tready`` is untimed

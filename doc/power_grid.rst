@@ -134,6 +134,12 @@ an M6 pitch and 22 of about 169 in an M7 pitch.
      - 13.6%
      - 25%
      - PASS
+   * - flow-22
+     - routed and filled (in run signoff-10)
+     - 15.6%
+     - 13.6%
+     - 25%
+     - PASS
    * - physical-checks-01
      - placed copy with a second strap half a pitch from each
      - 31.3%
@@ -161,11 +167,12 @@ instance (``macro_mw``), and the drop is then computed on each supply net with
 the net fed at its block pins, which are the M7 straps. Sign-off uses its
 typical corner for power, at which 3% of the 0.70 V supply is 21 mV.
 
-Sign-off's drop on the routed design of run flow-21 (run signoff-09) is
-2.02% on VDD (14.1 mV) and 1.90% on VSS (13.3 mV), on the workload's
-98.48 mW. Runs signoff-02, signoff-03 and signoff-05 read 2.01% and 1.89%,
-2.014% and 1.897%, and 2.012% and 1.894% on the routed designs of runs
-flow-10, flow-16 and flow-18, with the same grid. All are within the limit. (In run
+Sign-off's drop on the routed design of run flow-22 (run signoff-10) is
+2.01% on VDD (14.1 mV) and 1.90% on VSS (13.3 mV), on the workload's
+98.56 mW. Runs signoff-02, signoff-03, signoff-05 and signoff-09 read 2.01%
+and 1.89%, 2.014% and 1.897%, 2.012% and 1.894%, and 2.02% and 1.90% on the
+routed designs of runs flow-10, flow-16, flow-18 and flow-21, with the same
+grid. All are within the limit. (In run
 signoff-01 the power run had stopped on a name clash between output registers
 and their port bits, which the flops' ``_q`` names removed.)
 
@@ -246,6 +253,20 @@ estimate, and it is over the limit on both rails:
      - TT
      - workload, 5 mW and 3 mW per memory
      - 2.02%
+     - 1.90%
+     - 3%
+   * - flow-22
+     - flow report stage, estimate
+     - SS, 0.63 V
+     - timer default, Liberty views
+     - 6.38%
+     - 5.71%
+     - 3%
+   * - signoff-10
+     - sign-off power and drop, on flow-22
+     - TT
+     - workload, 5 mW and 3 mW per memory
+     - 2.01%
      - 1.90%
      - 3%
 

@@ -522,9 +522,10 @@ kept under ``eco/`` (``eco/nan.patch``, ``eco/eco.mk``, ``eco/eco_patch.mk``,
 ``eco/eco_signoff.mk`` and ``eco/rfmt_eco.toml``) and run at commit 54a5817,
 outside the build and CI. The stages copy the changed cones from a
 resynthesized netlist, place the new cells with every other cell locked, and
-route the changed nets again. Release 1.4 changes the register file and the
-writer in several places and adds registers, so it is a new implementation of
-the sources, which hold the NaN change of release 1.3 as well.
+route the changed nets again. Releases 1.4 and 1.5 add registers (in the
+register file and the writer, and in the writer alone), so each is a new
+implementation of the sources, which hold the NaN change of release 1.3 as
+well.
 
 The detailed router works on a routed database in windows of whole
 global-route cells (seven wide in its first passes, at an offset that changes

@@ -377,15 +377,40 @@ reports, and each record gives the commit that it ran on.
      - 
      - 0
      - 13,218
+   * - ``bench-06-enable-clear`` (``enable_clear``, RTL of 3aadfac and mended)
+     - the test fails on the old RTL with seeds 1 to 10 and passes on the
+       mended; 12 runs pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``flow-22`` (new implementation with the writer's configuration stage, commit 80392b8)
+     - GDS; 0 routing violations, 87,343 placed cells; slack of signoff-10
+     - +24.3
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 13,204
+   * - ``signoff-10`` (``make signoff`` with --record, commit 572104f)
+     - SIGNOFF PASS, 29 checks; project scripts pass
+     - +24.3
+     - 0
+     - +8.4
+     - 
+     - 0
+     - 13,204
 
 Slack is for ``core_clk`` at the slow corner with ideal clocks, 30 ps of
 uncertainty and 5% derates, unless the row says otherwise. Hold is at the
 fast corner. ``rfmt_place.png`` is the layout of run ``flow-03``, and
 ``rfmt_final.png``, ``rfmt_units.png``, ``rfmt_clock.png``,
-``rfmt_power.png`` and ``rfmt_congestion.png`` are of run ``flow-21``
+``rfmt_power.png`` and ``rfmt_congestion.png`` are of run ``flow-22``
 (``make final`` and ``make pictures``). ``rfmt_eco_final.png`` is the routed
 layout of the ECO of run ``eco-01``. The pictures of earlier runs that their
 records name are replaced by these.
 ``signoff.csv`` is written by ``signoff run signoff/rfmt.toml --record``
-(run ``signoff-09`` for ``rfmt``) and read by the ``record`` check of later
+(run ``signoff-10`` for ``rfmt``) and read by the ``record`` check of later
 runs. Its ``rfmt_eco`` rows are those of run ``signoff-08``.

@@ -1,20 +1,20 @@
 name,figure,value
 rfmt,bench_lanes,2
 rfmt,bench_row_cycles,5.998
-rfmt,cell_area_um2,13218
+rfmt,cell_area_um2,13203.6
 rfmt,core_area_um2,36532.1
 rfmt,die_area_um2,38236.2
 rfmt,excepted_endpoints,600
 rfmt,exceptions,12
-rfmt,hold_slack_ns,0.007639
+rfmt,hold_slack_ns,0.008372
 rfmt,max_delays_ns,1
 rfmt,period_ns,1
-rfmt,power_mw,98.4825
+rfmt,power_mw,98.5636
 rfmt,row_cycles_times_lanes,11.996
-rfmt,setup_slack_ns,0.047307
-rfmt,synth_cells,83551
-rfmt,timed_endpoints,63702
-rfmt,wire_length_um,560599
+rfmt,setup_slack_ns,0.024337
+rfmt,synth_cells,83203
+rfmt,timed_endpoints,63756
+rfmt,wire_length_um,568039
 rfmt_eco,bench_lanes,2
 rfmt_eco,bench_row_cycles,5.998
 rfmt_eco,cell_area_um2,13211.8

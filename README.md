@@ -8,23 +8,23 @@ second AXI4-Stream to the host DMA. An AHB-Lite slave on the 400 MHz fabric
 clock holds the configuration and the counters. The block is one flat level,
 `rfmt`, on ASAP7 at 1.0 GHz with seven metal layers and nine SRAM macros.
 
-**Status: signed off, release 1.4 (commit 3aadfac).** The sources hold the NaN
-rule of release 1.3 and four mends at the register crossings and the
-column-stream flow control (run `bench-05`), and the block is a new
-implementation of them (run `flow-21`), not an ECO. The whole `signoff run
-signoff/rfmt.toml --record` on it (run `signoff-09`) ends in **SIGNOFF PASS**
-(29 checks pass; frozen, antenna, levels, faults and record are not
-applicable), and the project's own scripts pass on the same database. On
-commit 3aadfac the release run (run `release-05`) ends in **SIGNOFF PASS** (30
-checks pass, the record among them). The figures below are from runs `flow-21`
-and `signoff-09` on commit e8b68bc.
+**Status: signed off, release 1.5.** The sources hold
+the mends of releases 1.3 and 1.4 and one more in the writer: a batch takes
+CRLF and DELIM from the same cycle of the configuration as the ENABLE that
+lets its header in (run `bench-06`). The block is a new implementation of them
+(run `flow-22`), not an ECO. `make signoff` with `--record` on it (run
+`signoff-10`) ends in **SIGNOFF PASS** (29 checks pass; frozen, antenna,
+levels, faults and record are not applicable), and the project's own scripts
+pass on the same database. The figures below are from runs `flow-22` and `signoff-10` on
+commit 572104f.
 
 ![Placement by unit](runs/rfmt_units.png)
 
-The picture shows the routed design of run `flow-21` coloured by unit: banks
+The picture shows the routed design of run `flow-22` coloured by unit: banks
 A0 to A2 and heap 0 in the north band, B0 to B2 and heap 1 in the south band,
 the null store between them, the writer and dispatcher to the west, the two
-numeric lanes and the string lane in the middle and the packer to the east.
+numeric lanes in the middle, the string lane south of them and the packer to
+the east.
 The clock tree, the grid and the routed wire density of the same run are in
 `runs/` (`rfmt_clock.png`, `rfmt_power.png`, `rfmt_congestion.png`).
 
@@ -32,22 +32,22 @@ The clock tree, the grid and the routed wire density of the same run are in
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz, slack not negative in both modes at SS, TT, FF | setup +47.3 ps (func SS), +220.6 (TT), +278.0 (FF); hold +36.2 (SS), +21.5 (TT), +7.6 ps (FF); shift setup +840.2 ps | signoff-09 |
+| Core clock | 1.0 GHz, slack not negative in both modes at SS, TT, FF | setup +24.3 ps (func SS), +172.5 (TT), +242.9 (FF); hold +28.7 (SS), +21.9 (TT), +8.4 ps (FF); shift setup +833.7 ps | signoff-10 |
 | Conversions | every FP32 as `%.9g` (every NaN as `nan`), INT32, DATE exact | all 2^32 inputs of each, and DECIMAL boundaries, 0 mismatches; the NaN rule: all 2^32 FP32 inputs, 16,777,214 NaNs, 0 mismatches | conversions-01, bench-04 (on the lane that the sources now hold) |
-| Throughput | a 12-column row every 12 / NUM_LANES cycles | `row_cycles` 5.998 with 2 lanes | signoff-09 (bench) |
-| Size | 83,627 synthesized cells (corrected from the plan's 52,000) | 83,551 synthesized, 87,363 routed standard cells (without taps and fill) with NUM_LANES = 2 | signoff-09 (open) |
-| Outline | die 238.41 x 160.38 um (38,237 um2) | die 38,236 um2, core 36,532 um2, cells 13,218 um2 | signoff-09 |
-| Layers | signals on M2 to M7, nothing above M7 | 0 routing violations, DRC and LVS pass, 4,498,540 shapes on M1 to M7 and none above | flow-21, signoff-09 |
-| Insertion delay, skew | at most 350 ps and 80 ps | slow 302.7 ps, 53.3 ps; fast 212.2 ps, 42.7 ps | signoff-09 (check-clock-tree) |
-| Clock-pin slew | at most 60 ps at TT | 30.3 ps | signoff-09 |
-| Slew | at most 0.32 ns | 0.268 ns at SS, 0.224 at TT, 0.233 at FF | signoff-09 |
-| Grid straps | at most 25% of M6 and M7 tracks | M6 15.6%, M7 13.6% | signoff-09 (check-shares) |
-| Vt mix | SLVT at most 32% of cells | 7.1% (6,194 of 87,363) | signoff-09 (check-shares) |
-| Scan | 16 chains, chain 15 on `hclk`, shift simulation | 16 chains, 15,197 scan flops, shift check PASS | signoff-09 (check-scan) |
-| Power | on the bench workload | 98.48 mW at TT (memories at their assumed 5 and 3 mW) | signoff-09 |
-| Static IR drop | at most 3% per rail | VDD 2.02% (14.1 mV), VSS 1.90%; the flow's own vectorless analysis at SS reads 5.72% and 5.69% | signoff-09, flow-21 |
-| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20 | signoff-09 |
-| Coverage | lines and branches | 99.8% and 99.3% | signoff-09 |
+| Throughput | a 12-column row every 12 / NUM_LANES cycles | `row_cycles` 5.998 with 2 lanes | signoff-10 (bench) |
+| Size | 83,627 synthesized cells (corrected from the plan's 52,000) | 83,203 synthesized, 87,343 routed standard cells (without taps and fill) with NUM_LANES = 2 | signoff-10 (open) |
+| Outline | die 238.41 x 160.38 um (38,237 um2) | die 38,236 um2, core 36,532 um2, cells 13,204 um2 | signoff-10 |
+| Layers | signals on M2 to M7, nothing above M7 | 0 routing violations, DRC and LVS pass, 4,503,767 shapes on M1 to M7 and none above | flow-22, signoff-10 |
+| Insertion delay, skew | at most 350 ps and 80 ps | slow 310.2 ps, 60.9 ps; fast 219.1 ps, 48.2 ps | signoff-10 (check-clock-tree) |
+| Clock-pin slew | at most 60 ps at TT | 36.9 ps | signoff-10 |
+| Slew | at most 0.32 ns | 0.249 ns at SS, 0.243 at TT, 0.254 at FF | signoff-10 |
+| Grid straps | at most 25% of M6 and M7 tracks | M6 15.6%, M7 13.6% | signoff-10 (check-shares) |
+| Vt mix | SLVT at most 32% of cells | 6.7% (5,815 of 87,343) | signoff-10 (check-shares) |
+| Scan | 16 chains, chain 15 on `hclk`, shift simulation | 16 chains, 15,206 scan flops, shift check PASS | signoff-10 (check-scan) |
+| Power | on the bench workload | 98.56 mW at TT (memories at their assumed 5 and 3 mW) | signoff-10 |
+| Static IR drop | at most 3% per rail | VDD 2.01% (14.1 mV), VSS 1.90%; the flow's own vectorless analysis at SS reads 6.38% and 5.71% | signoff-10, flow-22 |
+| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20 | signoff-10 |
+| Coverage | lines and branches | 99.8% and 99.3% | signoff-10 |
 
 ## Running
 
@@ -77,8 +77,8 @@ the flow step 862 s), within the aim of 20 minutes.
 | `make check-xprop` | four-state Icarus simulation: no control output unknown after reset |
 | `make check-conversions` | every FP32, INT32 and DATE input and DECIMAL boundaries through the numeric lane against C (outside CI, 95 minutes on 12 workers) |
 | `make kit` | derives and checks the seven-metal platform |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages, to the routed GDS; run flow-21 took 4,502 s to `make route` and 314 s for `make final` on 14 threads (`FLOW_CORES=14`) |
-| `make signoff` | `make final` and `make views`, then `signoff run` whole on `signoff/rfmt.toml` (`SIGNOFF_ARGS=--record` or `--release` are passed on) and the project's scripts, and fails if any part fails; run signoff-09 took 1,099 s with `-j 12` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages, to the routed GDS; run flow-22 took 5,036 s to `make route` and 375 s for `make final` on 12 threads (`FLOW_CORES=12`) |
+| `make signoff` | `make final` and `make views`, then `signoff run` whole on `signoff/rfmt.toml` (`SIGNOFF_ARGS=--record` or `--release` are passed on) and the project's scripts, and fails if any part fails; run signoff-10 took 1,959 s as one call, of which the sign-off itself took 974 s with `-j 12` |
 | `make views` | hand-off views under `build/views`: netlists, SPEF per corner, SDC per mode, abstract LEF, Liberty at SS, TT and FF |
 | `make check-views` | loads the abstract and the timing models in a small parent and times it at each corner (`check-views-bad` shows it failing on a damaged model) |
 | `make manifest MANIFEST_RUN=...` | writes `release/manifest.rst`: each hand-off file with its size and SHA-256 |
@@ -102,14 +102,14 @@ c68868a, where both sit under `flow/` and `mk/eco.mk` calls them.
 
 ## Hand-off
 
-Integration receives release 1.4. Its routed database, GDS, netlists and
+Integration receives release 1.5. Its routed database, GDS, netlists and
 parasitics are rebuilt by `make final` and `make views` and are not kept in
 the repository. The views that a parent reads (abstract LEF, Liberty at SS,
 TT and FF, SDC for both modes and the boundary SDC per corner) are committed
-under `views/`, built from the database of run flow-21, and the `rebuilt`
-check compares them with a fresh `make views` (9 of 9 in run signoff-09). The
-abstract is identical to that of release 1.3. `release/manifest.rst` lists
-every hand-off file with its SHA-256 (run flow-21). The GDS has zero header
+under `views/`, built from the database of run flow-22, and the `rebuilt`
+check compares them with a fresh `make views` (9 of 9 in run signoff-10). The
+abstract is identical to that of release 1.4. `release/manifest.rst` lists
+every hand-off file with its SHA-256 (run flow-22). The GDS has zero header
 dates, each SPEF a fixed `*DATE`, and the routed database keeps no stored
 pin-access analysis, so a rebuild of one database gives the same bytes.
 Integration is described in `doc/integration.rst` and the grid in
@@ -128,14 +128,14 @@ Integration is described in `doc/integration.rst` and the grid in
 | `flow/` | flow settings and the project's hooks |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `doc/` | specification, interface, integration, power grid, design review |
-| `views/` | hand-off views of release 1.4 (generated by `make views`) |
+| `views/` | hand-off views of release 1.5 (generated by `make views`) |
 | `eco/` | earlier ECOs, outside the build (they run at commits 54a5817 and c68868a) |
-| `release/` | manifest generator and the manifest of release 1.4 |
+| `release/` | manifest generator and the manifest of release 1.5 |
 | `runs/` | run table, run records and pictures |
 
 ## Closed and open
 
-Closed in runs flow-21 and signoff-09: setup and hold in both modes at every
+Closed in runs flow-22 and signoff-10: setup and hold in both modes at every
 corner; slew and capacitance; the `rtl` check; clock insertion, skew and
 clock-pin slew (the trunk and H-tree of clock tree attempt 4); gate-level
 simulation from random starts; equivalence, crossings, structure, parasitics,
@@ -144,15 +144,18 @@ committed views (`rebuilt`); the record (`runs/signoff.csv`); the lock; the
 scan shift, grid share, SLVT share, GDS layer, floorplan, four-state and
 hand-off view checks. The four faults at the crossings and the column-stream
 flow control are mended, and each has a bench test that fails on the RTL of
-release 1.3 (run bench-05). A partly sampled `hresetn` (design review R17) is
-shown by a unit bench over every subset of the transfer's flops (run
-bench-03). `make signoff` as one call on a clean checkout of commit 3aadfac
-passed in 7,415 s, and its 16 hand-off files, the routed database and GDS
-among them, equal those of `release/manifest.rst` (run release-05).
+release 1.3 (run bench-05). The batch that took the CRLF or DELIM sent with
+ENABLE 0 is mended, and its test `enable_clear` fails on the RTL of release
+1.4 (run bench-06). A partly sampled `hresetn` (design review R17) is shown
+by a unit bench over every subset of the transfer's flops (run bench-03).
+`make signoff` as one call passed on the build of run flow-22 (run
+signoff-10). On a clean checkout it was last run for release 1.4, where it
+passed in 7,415 s and its 16 hand-off files equalled that release's manifest
+(run release-05); it was not repeated for release 1.5.
 
 Open (`signoff/pending`, run records in `runs/`):
 
-- Size: 87,363 routed standard cells against the plan's 52,000 (row
+- Size: 87,343 routed standard cells against the plan's 52,000 (row
   `placed_cells`); with NUM_LANES = 2, the smallest count accepted, one
   numeric lane costs about 26,000 cells.
 - Two mutants survive. The parser's band bit is equivalent (`tb/README.rst`).
@@ -167,8 +170,13 @@ Open (`signoff/pending`, run records in `runs/`):
 - The bench cannot see which staging sets are occupied, so its trial of a
   header after an unexpected `col_tlast` with both sets full rests on the
   stalled CSV port holding the older batch.
-- The flow's own vectorless drop estimate at SS reads 5.7% on both rails,
-  while sign-off's drop on the workload is 2.0% and 1.9%. Run flow-15 found
+- The test `enable_clear` does not control where the continuous
+  configuration transfer stands when its write is made, so each sweep meets
+  the failing cycle at one or two positions; on the RTL of release 1.4 it
+  failed with every seed from 1 to 10, but one of its four sweeps missed with
+  seed 9 (run bench-06).
+- The flow's own vectorless drop estimate at SS reads 6.4% on VDD and 5.7%
+  on VSS (run flow-22), while sign-off's drop on the workload is 2.0% and 1.9%. Run flow-15 found
   where it builds up and a grid that reads 1.97% on that estimate; it is not
   adopted.
 - The block has no spare cells, so a change after masks cannot be metal-only
@@ -176,6 +184,24 @@ Open (`signoff/pending`, run records in `runs/`):
 - The reset assertion path from `core_rst_n` to `csv_tvalid` and
   `col_tready` runs through clear arcs, which static timing does not
   propagate, so it is untimed (see `doc/integration.rst`).
+
+## Release 1.5
+
+Release 1.5 is the commit tagged `v1.5` (local tag), with the layout of run
+flow-22 and its sign-off (run signoff-10).
+
+Release notes:
+
+- A header is accepted only under a configuration with ENABLE 1, and its
+  batch takes CRLF and DELIM from that same configuration. A batch no longer
+  takes the values that reached the core together with ENABLE 0 when its
+  header arrives in the cycle after them (writer, one register stage of
+  9 flops).
+- The bench never lets a batch take a configuration with ENABLE 0, and its
+  test `enable_clear` sweeps a header against such a write.
+- A new implementation (run flow-22): the abstract, outline and pins are
+  unchanged, the timing models and every cell placement are new. `views/`
+  and `release/manifest.rst` hold its files.
 
 ## Release 1.4
 
