@@ -402,6 +402,14 @@ reports, and each record gives the commit that it ran on.
      - 
      - 0
      - 13,204
+   * - ``release-06`` (--release, commit 15aeb20; CI rehearsal)
+     - SIGNOFF PASS, 30 checks; release 1.5; CI 9 of 9 in 912 s
+     - +24.3
+     - 0
+     - +8.4
+     - 
+     - 0
+     - 13,204
 
 Slack is for ``core_clk`` at the slow corner with ideal clocks, 30 ps of
 uncertainty and 5% derates, unless the row says otherwise. Hold is at the

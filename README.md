@@ -8,14 +8,16 @@ second AXI4-Stream to the host DMA. An AHB-Lite slave on the 400 MHz fabric
 clock holds the configuration and the counters. The block is one flat level,
 `rfmt`, on ASAP7 at 1.0 GHz with seven metal layers and nine SRAM macros.
 
-**Status: signed off, release 1.5.** The sources hold
+**Status: signed off, release 1.5 (commit 15aeb20).** The sources hold
 the mends of releases 1.3 and 1.4 and one more in the writer: a batch takes
 CRLF and DELIM from the same cycle of the configuration as the ENABLE that
 lets its header in (run `bench-06`). The block is a new implementation of them
 (run `flow-22`), not an ECO. `make signoff` with `--record` on it (run
 `signoff-10`) ends in **SIGNOFF PASS** (29 checks pass; frozen, antenna,
 levels, faults and record are not applicable), and the project's own scripts
-pass on the same database. The figures below are from runs `flow-22` and `signoff-10` on
+pass on the same database. On commit 15aeb20 the release run (run
+`release-06`) ends in **SIGNOFF PASS** (30 checks pass, the record among
+them). The figures below are from runs `flow-22` and `signoff-10` on
 commit 572104f.
 
 ![Placement by unit](runs/rfmt_units.png)
@@ -67,8 +69,8 @@ and scan checks, the register file's unit benches, the database step's
 bad-input check, and `signoff run signoff/rfmt.toml --early` on the placed
 database. The independent steps run side by side, so the flow through
 global placement sets CI's length. A rehearsal on a clean clone of commit
-3aadfac with an empty `HOME` passed 9 of 9 steps in 965 s (run release-05;
-the flow step 862 s), within the aim of 20 minutes.
+15aeb20 with an empty `HOME` passed 9 of 9 steps in 912 s (run release-06;
+the flow step 799 s), within the aim of 20 minutes.
 
 | Command | What it does |
 |---|---|
@@ -187,8 +189,11 @@ Open (`signoff/pending`, run records in `runs/`):
 
 ## Release 1.5
 
-Release 1.5 is the commit tagged `v1.5` (local tag), with the layout of run
-flow-22 and its sign-off (run signoff-10).
+Release 1.5 is commit 15aeb20 (local tag `v1.5`). On it, `signoff run
+signoff/rfmt.toml --release` ends in **SIGNOFF PASS** (30 checks pass;
+frozen, antenna, levels and faults are not applicable), in 1,087 s (run
+`release-06`), after the layout of run flow-22 and its sign-off (run
+signoff-10).
 
 Release notes:
 
