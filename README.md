@@ -17,8 +17,8 @@ lets its header in (run `bench-06`). The block is a new implementation of them
 levels, faults and record are not applicable), and the project's own scripts
 pass on the same database. On commit 15aeb20 the release run (run
 `release-06`) ends in **SIGNOFF PASS** (30 checks pass, the record among
-them). The figures below are from runs `flow-22` and `signoff-10` on
-commit 572104f.
+them). The figures below are from runs `flow-22` and `signoff-10` on commit
+572104f.
 
 ![Placement by unit](runs/rfmt_units.png)
 
@@ -178,9 +178,9 @@ Open (`signoff/pending`, run records in `runs/`):
   failed with every seed from 1 to 10, but one of its four sweeps missed with
   seed 9 (run bench-06).
 - The flow's own vectorless drop estimate at SS reads 6.4% on VDD and 5.7%
-  on VSS (run flow-22), while sign-off's drop on the workload is 2.0% and 1.9%. Run flow-15 found
-  where it builds up and a grid that reads 1.97% on that estimate; it is not
-  adopted.
+  on VSS (run flow-22), while sign-off's drop on the workload is 2.0% and
+  1.9%. Run flow-15 found where it builds up and a grid that reads 1.97% on
+  that estimate; it is not adopted.
 - The block has no spare cells, so a change after masks cannot be metal-only
   (see the specification, "Engineering change orders").
 - The reset assertion path from `core_rst_n` to `csv_tvalid` and
