@@ -403,7 +403,8 @@ reports, and each record gives the commit that it ran on.
      - 0
      - 13,204
    * - ``release-06`` (--release, commit 15aeb20; CI rehearsal)
-     - SIGNOFF PASS, 30 checks; release 1.5; CI 9 of 9 in 912 s
+     - SIGNOFF PASS, 30 checks; release 1.5; CI 9 of 9 in 912 s; clean
+       ``make signoff`` in 7,545 s, 16 of 16 files equal
      - +24.3
      - 0
      - +8.4

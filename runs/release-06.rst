@@ -38,3 +38,23 @@ the release run and beside the clean rebuild below::
    ci: 9 passed, 0 failed
 
 It took 912 s in all.
+
+Clean rebuild
+-------------
+
+``make signoff FLOW_CORES=12 SIGNOFF_ARGS="-j 8"`` ran as one call on a clean
+clone of commit 15aeb20 (empty build folder) and ended with status 0 in
+7,545 s: the flow from synthesis to the final database, the views, ``signoff
+run signoff/rfmt.toml`` (SIGNOFF PASS, 29 checks, ``record`` 18 of 18 equal
+to run signoff-10; ``lock`` is not applicable there, since the clone has no
+lock to compare) and the project's seven scripts, which all pass.
+
+The stage databases through ``4_cts`` have the digests of run flow-22. The
+global-route and routed databases differ, because they keep the threaded
+pin-access analysis, whose grouping does not repeat; detailed routing took
+the same path (40,194, 6,965, 5,808, 297, 42, 15, 6, 1, 1, 0), and the final
+database and GDS, from which ``make final`` removes that analysis, are
+equal. ``make manifest`` in the clone and ``make compare-manifests`` against
+``release/manifest.rst``::
+
+   compare_manifests: PASS, 16 of 16 items have the same size and SHA-256

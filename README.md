@@ -150,10 +150,9 @@ release 1.3 (run bench-05). The batch that took the CRLF or DELIM sent with
 ENABLE 0 is mended, and its test `enable_clear` fails on the RTL of release
 1.4 (run bench-06). A partly sampled `hresetn` (design review R17) is shown
 by a unit bench over every subset of the transfer's flops (run bench-03).
-`make signoff` as one call passed on the build of run flow-22 (run
-signoff-10). On a clean checkout it was last run for release 1.4, where it
-passed in 7,415 s and its 16 hand-off files equalled that release's manifest
-(run release-05); it was not repeated for release 1.5.
+`make signoff` as one call on a clean checkout of commit 15aeb20 passed in
+7,545 s at 12 flow threads, and its 16 hand-off files, the routed database
+and GDS among them, equal those of `release/manifest.rst` (run release-06).
 
 Open (`signoff/pending`, run records in `runs/`):
 
