@@ -80,3 +80,9 @@ built = "build/views/lef/rfmt.lef"
 [[rebuilt]]
 committed = "views/rfmt_*.lib"
 built = "build/views/lib/rfmt_*.lib"
+
+# a fault that only a bus reset with DROPPED not 0 shows
+[[fault]]
+name = "drop_reference"
+patch = "tests/faults/drop_reference.patch"
+fails = "bench:run/test=malformed"

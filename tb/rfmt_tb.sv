@@ -258,7 +258,7 @@ module rfmt_tb;
       "core_reset": names = '{"random", "strings", "nulls"};
       "ahb_reset", "reset_config", "snapshot_age": names = '{"random"};
       "reset_min": names = '{"types", "strings", "nulls", "shapes", "random", "malformed"};
-      "reset_drop": names = '{"malformed"};
+      "reset_drop", "drop_reference": names = '{"malformed"};
       "regs":      names = '{"malformed", "types", "shapes"};
       "types":     names = '{"types", "nan"};
       default:     names = '{test};
@@ -2365,6 +2365,76 @@ module rfmt_tb;
     check_totals("reset_drop");
   endtask
 
+  // DROP across hresetn alone, with DROPPED not 0
+
+  task automatic drop_reference_trial(CaseData bad, int batch, int cycles, int trial);
+    logic [31:0] settled, value;
+    string label;
+    int drops;
+    label = $sformatf("drop_reference trial %0d", trial);
+
+    // clear DROP, and let the last drop age past the window of an hresetn
+    write_register(ADDR_ERROR, 32'h1);
+    wait_crossing();
+    read_register(ADDR_ERROR, settled);
+    if (settled[0])
+      fail($sformatf("%s: ERROR read %08h after writing 1 to DROP, DROP clear expected", label, settled));
+    if (epoch.drop_accept.size() == 0)
+      fatal("drop_reference needs DROPPED not 0");
+    expect_register(ADDR_DROPPED, epoch.drop_accept.size(), {label, " DROPPED before hresetn"});
+    while ($realtime < epoch.drop_accept[epoch.drop_accept.size() - 1] + 2 * crossing_bound() + 600 * core_period)
+      @(negedge core_clk);
+    wait_core(rng.range(0, 9));
+
+    // hresetn alone; the first snapshot after it only sets the reference
+    ahb_reset_pulse(cycles);
+    if (drop_expect != 0)
+      fatal($sformatf("%s: a drop too close to hresetn", label));
+    #(ahb_release_time + crossing_bound() + crossing_slack() - $realtime);
+    for (int k = 0; k < 4; k++) begin
+      read_register(ADDR_ERROR, value);
+      if (value != settled)
+        fail($sformatf("%s: ERROR read %08h after hresetn of %0d hclk cycles with DROPPED %0d and no drop since, expected %08h",
+                       label, value, cycles, epoch.drop_accept.size(), settled));
+      #(rng.range(20, 120) * 1.0);
+    end
+    expect_register(ADDR_DROPPED, epoch.drop_accept.size(), {label, " DROPPED after hresetn"});
+
+    // a new drop is seen against that reference
+    drops = epoch.drop_accept.size();
+    send_batches(bad, batch, 1);
+    while (epoch.drop_accept.size() == drops)
+      @(negedge core_clk);
+    wait_drained(label);
+    wait_crossing();
+    read_register(ADDR_ERROR, value);
+    note($sformatf("%s: hresetn of %0d hclk cycles, ERROR %08h before and %08h after a drop", label, cycles, settled,
+                   value));
+    if (!value[0])
+      fail($sformatf("%s: ERROR read %08h after a drop %0.1f ns after hresetn, DROP set expected", label, value,
+                     epoch.drop_accept[drops] - ahb_release_time));
+  endtask
+
+  task automatic run_drop_reference();
+    CaseData bad;
+    int batch;
+    bad = load_case("malformed");
+    batch = find_drop(bad, 0, 1);
+    if (batch < 0)
+      fatal("malformed has no one-beat batch with ROWS 0");
+    ready_mode = READY_HIGH;
+    gap_percent = 0;
+    if (epoch.drop_accept.size() == 0) begin
+      send_batches(bad, batch, 1);
+      wait_drained("drop_reference first drop");
+      wait_crossing();
+    end
+    for (int trial = 0; trial < 8; trial++)
+      drop_reference_trial(bad, batch, trial < 4 ? ahb_reset_minimum() : rng.range(8, 60), trial);
+    note("drop_reference: 8 hresetn pulses with DROPPED not 0");
+    check_totals("drop_reference");
+  endtask
+
   // Snapshot age after a long hresetn
 
   task automatic snapshot_age_trial(int cycles, int trial, ref int reads, ref int zeros);
@@ -2453,6 +2523,7 @@ module rfmt_tb;
         "malformed": begin
           run_malformed();
           run_drop_enable();
+          run_drop_reference();
         end
         "workload":   run_workload();
         "stalls":     run_stalls();
@@ -2473,7 +2544,8 @@ module rfmt_tb;
           run_reset_drop();
         end
         "regs":       run_regs();
-        "reset_config", "drop_enable", "reset_drop", "snapshot_age", "enable_clear": begin
+        "reset_config", "drop_enable", "reset_drop", "snapshot_age", "enable_clear",
+        "drop_reference": begin
           power_on(1);
           wait_crossing();
           case (test_name)
@@ -2481,6 +2553,7 @@ module rfmt_tb;
             "drop_enable":  run_drop_enable();
             "reset_drop":   run_reset_drop();
             "enable_clear": run_enable_clear();
+            "drop_reference": run_drop_reference();
             default:        run_snapshot_age();
           endcase
         end

@@ -124,7 +124,7 @@ Integration is described in `doc/integration.rst` and the grid in
 | `rtl/` | SystemVerilog, one module per file, top `rfmt` |
 | `tb/` | top-level bench (`rfmt_tb`), unit benches, macro models |
 | `model/` | Python reference model and the vector generator |
-| `tests/` | generated vectors, conversion check, four-state check, flow, scan and view checks |
+| `tests/` | generated vectors, conversion check, four-state check, flow, scan and view checks, planted faults |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `kit/` | seven-metal platform set-up and its check |
 | `flow/` | flow settings and the project's hooks |
