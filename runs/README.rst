@@ -411,6 +411,24 @@ reports, and each record gives the commit that it ran on.
      - 
      - 0
      - 13,204
+   * - ``bench-07-drop-reference`` (``drop_reference``, planted fault, commit 663eff1)
+     - the malformed run fails on the fault with seeds 1 to 10 and passes on
+       the RTL; 12 runs pass; CI rehearsal 10 of 10 in 975 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``signoff-11`` (clean ``make signoff``, commit 663eff1)
+     - SIGNOFF PASS, 30 checks (faults applies); project scripts pass; 16 of
+       16 files equal the manifest of flow-22; 7,408 s
+     - +24.3
+     - 0
+     - +8.4
+     - 
+     - 0
+     - 13,204
 
 Slack is for ``core_clk`` at the slow corner with ideal clocks, 30 ps of
 uncertainty and 5% derates, unless the row says otherwise. Hold is at the

@@ -79,3 +79,9 @@ Sign-off on this bench, without the layout (``signoff run signoff/rfmt.toml
 coverage and mutants pass, survivors 29 (reset synchronizer) and 103 (parser
 band bit), as before. ``--only faults``: ``faults`` 1 of 1 items passed,
 112 s.
+
+CI rehearsal of ``.ci/run`` on a clean clone of commit 663eff1 with an empty
+``HOME``: 10 of 10 steps passed in 975 s (flow 858 s, signoff-function 281 s,
+signoff-faults 106 s), beside the synthesis and placement of run signoff-11.
+The whole sign-off of that commit, with ``gatesim`` of every run on both
+netlists, is run signoff-11.

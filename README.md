@@ -18,7 +18,13 @@ levels, faults and record are not applicable), and the project's own scripts
 pass on the same database. On commit 15aeb20 the release run (run
 `release-06`) ends in **SIGNOFF PASS** (30 checks pass, the record among
 them). The figures below are from runs `flow-22` and `signoff-10` on commit
-572104f.
+572104f. Commit 663eff1 adds the bench test `drop_reference` and a fault that
+the sign-off plants for it (run `bench-07`), and changes no RTL, constraint
+or flow file. On a clean clone of it `make signoff` ends in **SIGNOFF PASS**
+(run `signoff-11`: 30 checks pass, `faults` among them; lock is not
+applicable there, since the locked limits are not beside the clone) with the
+same figures, the project's scripts pass, and its 16 hand-off files equal
+those of release 1.5.
 
 ![Placement by unit](runs/rfmt_units.png)
 
@@ -66,11 +72,14 @@ The test command, which CI runs, is
 and `bash .ci/run` runs it together with the model tests, the four-state
 reset check, the flow through global placement with the project's floorplan
 and scan checks, the register file's unit benches, the database step's
-bad-input check, and `signoff run signoff/rfmt.toml --early` on the placed
-database. The independent steps run side by side, so the flow through
-global placement sets CI's length. A rehearsal on a clean clone of commit
-15aeb20 with an empty `HOME` passed 9 of 9 steps in 912 s (run release-06;
-the flow step 799 s), within the aim of 20 minutes.
+bad-input check, and then `signoff run signoff/rfmt.toml --early` on the
+placed database and `signoff run signoff/rfmt.toml --only faults`, which
+plants each fault of `tests/faults` in a copy of the project and needs a
+bench run to catch it. The independent steps run side by side, so the flow
+through global placement sets CI's length. A rehearsal on a clean clone of
+commit 663eff1 with an empty `HOME` passed 10 of 10 steps in 975 s (run
+bench-07; the flow step 858 s, beside a `make signoff` in its synthesis and
+placement), within the aim of 20 minutes.
 
 | Command | What it does |
 |---|---|
@@ -150,6 +159,10 @@ release 1.3 (run bench-05). The batch that took the CRLF or DELIM sent with
 ENABLE 0 is mended, and its test `enable_clear` fails on the RTL of release
 1.4 (run bench-06). A partly sampled `hresetn` (design review R17) is shown
 by a unit bench over every subset of the transfer's flops (run bench-03).
+The fault that arms `ERROR.DROP` before the first snapshot after `hresetn`
+is caught by the test `drop_reference`, which reads `ERROR` after `hresetn`
+pulses while `DROPPED` is not 0; the fault is planted by the sign-off's
+`faults` check (run bench-07).
 `make signoff` as one call on a clean checkout of commit 15aeb20 passed in
 7,545 s at 12 flow threads, and its 16 hand-off files, the routed database
 and GDS among them, equal those of `release/manifest.rst` (run release-06).
