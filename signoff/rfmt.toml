@@ -81,7 +81,7 @@ built = "build/views/lef/rfmt.lef"
 committed = "views/rfmt_*.lib"
 built = "build/views/lib/rfmt_*.lib"
 
-# a fault that only a bus reset with DROPPED not 0 shows
+# Plant ERROR.DROP armed before the first snapshot after hresetn
 [[fault]]
 name = "drop_reference"
 patch = "tests/faults/drop_reference.patch"
